@@ -188,7 +188,9 @@ Data segments
 -------------
 
 Each context has a ring of ``RING`` bytes, a power of two from 256 up to
-``WINDOW`` set when the context is started. The context keeps three sequence
+``WINDOW`` set when the context is started. Byte ``s`` lives at ring
+position ``s mod RING``, so its lap is ``s / RING`` and the lap's parity is
+bit log2 ``RING`` of ``s``. A start sequence need not be aligned. The context keeps three sequence
 numbers:
 
 * the drain pointer ``D``, the next byte to be sent to host DMA,
@@ -417,7 +419,10 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
      - configuration packets received, malformed ones included
 
 Context registers sit at ``0x1000 + 16 x context`` and are read through the
-switched domain. A read while the rail is not on returns status 4.
+switched domain. For these the context is taken from the address, and status
+2 refers to it. A read while the rail is not on returns status 4. Every
+response carries the context field of its packet's ``ingress_tuser``,
+whatever the command.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +507,9 @@ asynchronously and released synchronously to its own clock.
    * - both
      - the longer of the two
      - everything, ``pm_sleep_ack`` included (it is low afterwards)
-     - as for each alone, with ``pm_sleep_ack`` low
+     - as for each alone, with ``pm_sleep_ack`` low. If ``pm_sleep_req``
+       is high, the block stays asleep and raises ``pm_sleep_ack`` again
+       once its isolated state is in force
 
 The switched domain has no reset port of its own. After ``rst_core_n`` the
 block runs step 4 when ``pm_sleep_req`` is low, or stays asleep when it is
