@@ -1,0 +1,217 @@
+Granadilla-RAB design review
+============================
+
+The design plan was reviewed before design work by readers who had no part
+in writing it. They worked concrete cases through the plan and kept only
+faults that a case could show. Rows 1 to 17 come from the first review of
+the plan, and rows 18 to 22 from a second review of the plan as fixed. Each
+fix is in the Granadilla-RAB design plan or the Granadilla-RAB interface
+specification. The last column names the testbench run or the layout check
+that covers the case. Testbench runs are named by what they do until their
+plusargs are fixed, except the sustained workload (``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 7 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - While asleep, ``rst_pm_n`` alone clears the request as ``clk_core``
+       sees it, so the controller powers up and opens the clamps onto an
+       unpowered rail. ``rst_core_n`` alone can do the same, or wait for a
+       falling request that does not come.
+     - high
+     - The controller resets to off, acts on the request level and holds
+       while the ``clk_pm`` side is not ready. ``pm_sleep_ack`` passes a
+       synchronizer that ``rst_pm_n`` does not clear.
+     - each reset alone and both together at minimum length, asleep and
+       awake, in mid-traffic, with an access in the first cycle after
+   * - 2
+     - A segment of context 5 is still in the pipeline when a start of
+       context 5 arrives. Its valid bits and head advance land after the
+       scrub, and the new connection sends the old bytes.
+     - high
+     - A context command waits until no segment, scan or drain beat of the
+       context is in flight, then scrubs, then enables.
+     - start and stop with segments, scans and drain beats of the same
+       context in flight
+   * - 3
+     - At 80 contexts (512-byte ring, drain pointer 200) a 1,460-byte
+       segment at 400 is cut at 712. The line of bytes 704 to 711 also
+       holds the undrained bytes 200 to 207, and it is written whole.
+     - high
+     - The first and last kept lines of a segment are merged, and trimmed
+       lanes are not written.
+     - segments overrunning the window at 80 contexts, front-trimmed
+       retransmissions
+   * - 4
+     - After power-up a short segment's merge reads a bank word that has
+       not been written, and its unknown lanes reach ``drain_tdata`` with keep
+       clear.
+     - medium
+     - Lanes with keep clear are zeroed before the clamp.
+     - gate-level power cycle with switched nets unknown while off, partial
+       beats after power-up
+   * - 5
+     - Shifting zeros through a reset synchronizer's flop resets the
+       domain in mid-shift, the chain included, and ``pm_sleep_ack``
+       toggles with the shift data.
+     - medium
+     - In ``scan_mode`` the reset synchronizers pass their input through and
+       ``pm_sleep_ack`` is held low.
+     - scan shift simulation through each chain
+   * - 6
+     - At sleep only the drain packet in progress finishes, and up to
+       64 KiB of in-order bytes are lost without a count. After power-up,
+       segments of a disabled context have nowhere to go.
+     - medium
+     - Each context is drained to its head before isolation, the bytes
+       above each head are counted, and segments of a disabled context take
+       the bypass.
+     - power-down with buffered data, then traffic before any start
+   * - 7
+     - One beat writes a bank in its fixed slot while a segment two beats
+       behind needs a merge read of the same bank in that cycle, and one
+       access is lost. The drain cannot see merge reads, so a pick can lose
+       its bank and a younger pick overtake it.
+     - high
+     - The merge bank is known one edge ahead. A collision holds the write
+       pipeline one cycle, a read of a line in flight uses the forward path,
+       and picks avoid write and merge banks.
+     - directed bank collisions, ``+test=workload`` with all holds counted
+   * - 8
+     - A second in-order segment is looked up before the first one's head
+       advance lands, misses the fast path and waits for a scan, past the
+       14-cycle bound. A scan result from an older head can move the head
+       backwards.
+     - high
+     - The scanner alone writes the head, the in-order test uses the live
+       head with forwarding, and no head write moves it back.
+     - back-to-back in-order latency, duplicates within three cycles,
+       scan-versus-write races
+   * - 9
+     - A head update through the table (read multiplexer, mask, parity,
+       64-bit find-first-zero, select, write-back) takes about 1,180 ps at
+       RVT against 714 ps.
+     - high
+     - The head and lap under update sit in the scanner's register. The
+       table is written a cycle later and forwarded to its readers.
+     - placed timing of the scanner loop at the slow corner
+   * - 10
+     - When ``drain_tready`` drops, six beats between the pick and the port
+       have nowhere to go. Their lines can be overwritten once the drain
+       pointer moves, and a combinational stall cannot reach 3,300 enables
+       in a cycle.
+     - medium
+     - ``drain_tready`` is registered, a drain buffer deeper than the
+       pipeline takes each pick by credit, and the window uses the drain
+       pointer of completed reads.
+     - random and long drain backpressure in ``+test=workload`` and in
+       directed runs
+   * - 11
+     - The window test used the largest ring. A context with a small ring
+       accepts bytes one window ahead, which land on undrained bytes in a
+       lap of the wrong parity.
+     - high
+     - Bytes are accepted within the context's ring size of the drain
+       pointer, and laps count in that size.
+     - smallest ring with segments outside the window
+   * - 12
+     - With a 64-byte ring the head can move a whole lap between a row read
+       and its update, and stale bits of the same parity move it a lap too
+       far.
+     - high
+     - The smallest ring is 256 bytes. A row update carries the head's row
+       and lap from its read and is dropped if they changed.
+     - smallest ring under streaming traffic
+   * - 13
+     - With header and data digests enabled each PDU is 8 bytes longer than
+       the tracker computes, and all later marks of the connection are
+       wrong.
+     - high
+     - Digest enables for each context, and the PDU length rule of the
+       interface specification.
+     - PDU marking with digests on and off and headers split across beats
+   * - 14
+     - A chain stitched after synthesis ends on a switched flop that drives
+       a ``scan_out`` port directly, unclamped.
+     - medium
+     - Switched chains leave ``u_switched`` through clamps that
+       ``scan_mode`` holds open, and the scan ports are in the RTL.
+     - unclamped-net check on the routed database, scan shift simulation
+   * - 15
+     - The drain address from the pick to the far bank pair (multiplexer,
+       190 ps of wire, macro setup, clock tap) needs about 880 ps, and the
+       merge return about 725 ps.
+     - medium
+     - A drain address register beside each bank group, entered in the
+       latency table, with the tap cost counted.
+     - placed timing at the slow corner
+   * - 16
+     - A grid fed at one point for each bump reached 2.7% at 1.6 W/mm², and
+       the banks alone are denser than that, before the switched logic adds
+       30 to 60 mW.
+     - medium
+     - Bumps are modelled as pads with feed points across them, ``VDD_SW``
+       gets most of M8 and M9, the switched clock is gated, and the limit
+       is 2.4% at the workload's power.
+     - static IR drop on ``VDD`` and ``VDD_SW`` at the workload's power
+   * - 17
+     - The upper arm is 170 um wide, not 114. With banks along its north
+       edge only a 28 um band was left, too small for the 64-context table
+       and the 33.6 um valid macros.
+     - medium
+     - Three bank groups, the central logic around the bend, macros upright
+       only, and the bend zone budgeted at the first floorplan.
+     - first placement, floorplan check of utilization and macro
+       orientation
+   * - 18
+     - A write reaches the head's row while a scan moves the head. The write
+       mask is tested against the old head, the scan read came before the
+       write, and nothing queues another scan, so the context hangs.
+     - high
+     - A row read is queued whenever a valid write lands in the head's
+       current row and whenever the head enters a new row, and issued after
+       the valid write.
+     - scan-versus-write races at each cycle offset, random traffic checked
+       for a head stopped before a written byte
+   * - 19
+     - A segment right after a start packet arrives during the scrub, finds
+       the context not yet enabled and takes the bypass. Its bytes do not
+       reach the ring, and the head stops before them for good.
+     - high
+     - Ingress is held from the start packet until the enable is in force,
+       as the interface specification states.
+     - start packet followed at once by segments of the same context
+   * - 20
+     - A drain pick commits a bank two edges before the read, but a merge
+       read's bank is known only one edge ahead, so the two can meet on one
+       bank.
+     - high
+     - The merge read waits, holding only its stage and the younger beats,
+       and later picks treat that bank as taken.
+     - directed merge-read and drain-read collisions, ``+test=workload``
+   * - 21
+     - While awake, ``rst_core_n`` alone puts the controller in its isolated
+       reset state, and ``pm_sleep_ack`` rises with no request.
+     - high
+     - The acknowledge state is held while ``clk_core`` is in reset and until
+       the controller's state matches the request level, as the interface
+       specification's Resets section states.
+     - ``rst_core_n`` alone in each phase of the handshake, checking that
+       ``pm_sleep_ack`` moves only as the handshake says
+   * - 22
+     - A sleep request follows in-order writes whose scan has not yet moved
+       the head. The drain sees nothing to send, the block sleeps, and the
+       bytes are counted as lost.
+     - medium
+     - Quiesce also requires the scan queue and the scan pipeline to be
+       empty.
+     - sleep request in each cycle after in-order writes, checking that
+       those bytes leave before ``pm_sleep_ack`` rises
+
+No requirement was relaxed to close a finding.

@@ -1,0 +1,825 @@
+Granadilla-RAB design plan
+==========================
+
+Granadilla-RAB is the reassembly buffer of one 200G port. The TCP receive
+engine hands it payload segments in any order, each tagged with its context
+and the sequence number of its first byte. The block writes each segment
+straight into the context's ring in sixteen single-port data banks, marks the
+written bytes in eight valid macros, advances each context's in-order head,
+and streams the in-order bytes to host DMA with iSCSI PDU starts marked. It
+is one flat block, ``granadilla_rab``, in ASAP7 at 1.4 GHz, with about
+80,000 placed cells and 24 SRAM macros. The datapath and all macros sit on
+the switched rail ``VDD_SW``. A small always-on part on ``VDD`` keeps the
+ports, the configuration, the power-manager handshake and a bypass running
+while reassembly is off.
+
+The ports, packets and registers are specified in the Granadilla-RAB
+interface specification. This plan gives the structure behind them, the
+sizes and margins that follow from it, and the floorplan and clocking.
+Figures marked as estimates rest on the SRAM macros' typical-only views or on
+a cell count that is not yet synthesized. The first synthesis replaces them.
+
+Data flow
+---------
+
+A data segment enters through the always-on ingress port, which registers
+it, checks its beats and steers it either to reassembly in ``u_switched`` or
+to the bypass. In ``u_switched`` the write path looks up the context, drops
+bytes outside the context's window, rotates the beat to its position in the
+ring and writes two or three bank lines and one or two valid rows. The
+scanner moves the head over bytes whose valid bits are set. The drain
+scheduler picks contexts with bytes between the drain pointer and the head
+in round robin and reads two bank lines a cycle. The gather pipeline brings
+the 256-bit beat to the drain buffer near the south edge, the PDU tracker
+marks it, and the always-on drain port sends it to host DMA.
+
+Sizes
+-----
+
+Windows and rings
+~~~~~~~~~~~~~~~~~
+
+The data banks hold 64 KiB. Each context owns a region of ``WINDOW`` bytes
+at ``context * WINDOW``, where ``WINDOW`` is the largest power of two not
+above 65536 / ``CONTEXT_COUNT``. A start command gives each context a ring
+of ``RING`` bytes, a power of two from 256 up to ``WINDOW``, at the bottom
+of its region. The ring cannot go below 256 bytes, since a valid row of 64
+bytes must not be a whole lap old when its scan result arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXT_COUNT``
+     - 65536 / count
+     - ``WINDOW``
+     - ``WINDOW_LOG2``
+     - ring sizes (log2)
+     - bank words per region
+     - valid rows per region
+     - bytes in use
+   * - 16
+     - 4096
+     - 4096
+     - 12
+     - 8 to 12
+     - 16
+     - 64
+     - 65,536
+   * - 64
+     - 1024
+     - 1024
+     - 10
+     - 8 to 10
+     - 4
+     - 16
+     - 65,536
+   * - 80
+     - 819.2
+     - 512
+     - 9
+     - 8 and 9
+     - 2
+     - 8
+     - 40,960
+
+In general a count of 16 gives 4096 bytes, 17 to 32 give 2048, 33 to 64
+give 1024 and 65 to 80 give 512. Unless ``CONTEXT_COUNT`` is a power of
+two, part of the banks is unused, because regions stay aligned powers of
+two. The ring size travels to
+``u_switched`` as ``cmd_ring_log2`` (4 bits, 8 to 12).
+
+Data and valid address maps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A byte of sequence number ``s`` in context ``c`` sits at ring position
+``p = s mod RING`` and at byte address ``A = c * WINDOW + p``. Positions
+are taken from the sequence number itself. Bank lines then fall on
+multiples of 16 in sequence space, and a drain beat starts at a multiple of
+16. The byte's lap is the integer part of ``s / RING``, and its lap parity
+is bit ``log2 RING`` of ``s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Selects
+     - Bits of ``A``
+   * - data banks (16 x 256 words x 16 bytes)
+     - bank, word, byte in line
+     - ``A[7:4]``, ``A[15:8]``, ``A[3:0]``
+   * - valid macros (8 x 128 rows x 64 bits)
+     - macro, row, bit
+     - ``A[8:6]``, ``A[15:9]``, ``A[5:0]``
+
+Consecutive 16-byte lines go to consecutive banks, and consecutive 64-byte
+valid rows go to consecutive macros. A 32-byte beat therefore touches two or
+three banks and one or two valid macros, and no macro twice.
+
+As an example, take 64 contexts (``WINDOW`` 1024), context 5 with a
+1024-byte ring, and a 64-byte segment at ``s = 0x123457E8``. The region
+starts at ``A = 0x1400``. The first beat carries positions 1000 to 1023 and
+then 0 to 7, because the ring wraps after lane 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat, lanes
+     - Positions
+     - ``A``
+     - Bank, word
+     - Valid macro, row, bits
+     - Lap parity
+     - Bank write
+   * - 0, 0 to 7
+     - 1000 to 1007
+     - ``0x17E8``
+     - 14, 23
+     - 7, 11, 40 to 47
+     - 1
+     - merged (first line of the segment)
+   * - 0, 8 to 23
+     - 1008 to 1023
+     - ``0x17F0``
+     - 15, 23
+     - 7, 11, 48 to 63
+     - 1
+     - whole line
+   * - 0, 24 to 31
+     - 0 to 7
+     - ``0x1400``
+     - 0, 20
+     - 0, 10, 0 to 7
+     - 0
+     - kept in the carry register
+   * - 1, 0 to 7
+     - 8 to 15
+     - ``0x1408``
+     - 0, 20
+     - 0, 10, 8 to 15
+     - 0
+     - whole line with the carry
+   * - 1, 8 to 23
+     - 16 to 31
+     - ``0x1410``
+     - 1, 20
+     - 0, 10, 16 to 31
+     - 0
+     - whole line
+   * - 1, 24 to 31
+     - 32 to 39
+     - ``0x1420``
+     - 2, 20
+     - 0, 10, 32 to 39
+     - 0
+     - merged (last line of the segment)
+
+Beat 0 writes banks 14 and 15, and beat 1 writes banks 0, 1 and 2. The
+valid bits of positions 0 to 39 take parity 0 because they belong to the
+next lap (``s`` from ``0x12345800`` on).
+
+Partial lines
+~~~~~~~~~~~~~
+
+The banks have no write mask. Inside a segment the write path holds the
+partial last line of each beat in a carry register and completes it with the
+next beat. The first and last kept line of a segment, after trimming at the
+window, are read, merged and written back. Lanes cut off by the window test
+never reach a bank. When a merge read hits a line that is still in the write
+pipeline, the data come from the forward path and the bank read is dropped.
+
+Context state
+~~~~~~~~~~~~~
+
+Context state is kept in flops, in ``rab_context_table`` except for the
+PDU fields, which ``rab_pdu_tracker`` keeps. The widths below are for 64
+contexts, where an offset in the ring has ``WINDOW_LOG2`` = 10 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - enable
+     - 1
+   * - log2 ``RING``
+     - 4
+   * - header and data digest enables
+     - 2
+   * - sequence base of the head's lap (bits 31 to 8, the rest are zero)
+     - 24
+   * - head offset and head lap parity
+     - 11
+   * - drain pointer of completed reads, offset and lap
+     - 11
+   * - end ``E``, one past the highest byte received
+     - 32
+   * - sequence number of the next PDU start
+     - 32
+   * - basic header bytes 4 to 7 seen so far, and a flag for each
+     - 36
+   * - row read queued
+     - 1
+   * - total
+     - 154
+
+The total is 158 bits at 16 contexts and 152 at 80. At 64 contexts the
+table holds about 9,900 flops.
+
+A start waits until no segment, scan or drain beat of the context is in
+flight. It then writes the valid bits of the ring so that none reads as set,
+and only then sets the enable. Because positions follow the sequence number,
+a start sequence ``S`` in mid-ring splits the ring: positions from
+``S mod RING`` up are first reached in the lap of ``S`` and are written to
+the complement of its parity, while positions below are first reached in the
+next lap and are written to the parity of ``S``. Consecutive rows sit in
+different macros, and the scrub of a 4096-byte ring takes 8 cycles.
+
+Units and the domain boundary
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``rab_ingress_port``
+     - AO
+     - port registers and skid buffer, beat check, steering, ``ingress_tready``
+   * - ``rab_config``
+     - AO
+     - configuration packets, global registers and counters, responses
+   * - ``rab_bypass``
+     - AO
+     - FIFO for segments that are not reassembled
+   * - ``rab_drain_port``
+     - AO
+     - choice among reassembled bursts, bypassed segments and responses,
+       port registers, skid buffer
+   * - ``rab_power_ctrl``
+     - AO
+     - isolation, switched reset and switched clock gate, on ``clk_core``
+   * - ``rab_pm_if``
+     - AO
+     - ``pm_`` handshake on ``clk_pm``
+   * - ``rab_iso_clamp``
+     - AO
+     - one AND cell for each bit leaving ``u_switched``
+   * - ``rab_switched``
+     - SW
+     - hierarchy of the switched domain, instance ``u_switched``
+   * - ``rab_context_table``
+     - SW
+     - context state
+   * - ``rab_write_path``
+     - SW
+     - window test, trimming, rotation, carry and merge, bank and valid writes
+   * - ``rab_valid_store``
+     - SW
+     - parity writes, row reads, scrub
+   * - ``rab_scanner``
+     - SW
+     - head updates, one row or write mask a cycle
+   * - ``rab_bank_array``
+     - SW
+     - sixteen banks and their arbitration
+   * - ``rab_drain_sched``
+     - SW
+     - round robin over contexts, two line reads a cycle
+   * - ``rab_drain_gather``
+     - SW
+     - pipelined gather from the bank groups, keep, null lanes zeroed
+   * - ``rab_drain_buffer``
+     - SW
+     - 8-entry FIFO with a credit for each pick
+   * - ``rab_pdu_tracker``
+     - SW
+     - iSCSI PDU start marking
+
+Clock gates, synchronizers, reset synchronizers, clamps and macros sit behind
+the wrappers ``rab_clock_gate``, ``rab_sync``, ``rab_reset_sync``,
+``rab_iso_clamp``, ``rab_bank_sram`` and ``rab_valid_sram``.
+
+The always-on top instantiates ``rab_switched`` and clamps all of its
+outputs. A clamp is an AND with the active-low isolation enable, and a
+closed clamp gives 0. In ``scan_mode`` the isolation enable is forced
+open. Inputs into ``u_switched`` are not clamped, since they are driven from
+the powered side. Byte lanes whose keep bit is clear are zeroed before the
+clamp, to keep unknown bank data away from the drain port after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Into ``u_switched``
+     - Out of ``u_switched`` (clamped)
+     - Clamps
+   * - clock and reset
+     - ``clk``, ``rst_sync``
+     -
+     - 0
+   * - segments
+     - ``seg_valid``, ``seg_data`` (256), ``seg_keep`` (32), ``seg_last``,
+       ``seg_context`` (7), ``seg_seq`` (32)
+     - ``seg_ready``
+     - 1
+   * - context commands
+     - ``cmd_valid``, ``cmd_op`` (2), ``cmd_context`` (7), ``cmd_seq`` (32),
+       ``cmd_ring_log2`` (4), ``cmd_digest`` (2), ``cmd_field`` (2)
+     - ``cmd_ready``, ``cmd_done``, ``cmd_rdata`` (32)
+     - 34
+   * - reassembled beats
+     - ``out_ready``
+     - ``out_valid``, ``out_data`` (256), ``out_keep`` (32), ``out_last``,
+       ``out_context`` (7), ``out_seq`` (32), ``out_pdu_start``,
+       ``out_pdu_lane`` (5)
+     - 335
+   * - power sequencing
+     - ``quiesce_req``
+     - ``quiesced``
+     - 1
+   * - counter events
+     -
+     - ``evt_bytes_accepted`` (6), ``evt_bytes_outside`` (6),
+       ``evt_lost_valid``, ``evt_lost_bytes`` (16)
+     - 29
+   * - scan
+     - ``scan_enable``, ``scan_in`` (16)
+     - ``scan_out`` (16)
+     - 16
+   * - total
+     - 400 bits
+     - 416 bits
+     - 416
+
+Context commands reach ``u_switched`` one at a time, only while the rail is
+on, and only after all earlier segment beats have been transferred. No
+segment beat follows a command before its ``cmd_done``. The always-on side
+keeps a copy of the enables, sets a bit on a start's ``cmd_done``,
+clears it when a stop is issued, and clears them all at power-down.
+
+Pipeline and latency
+--------------------
+
+The first byte of an in-order segment, with the drain idle and
+``drain_tready`` high, moves through the stages below. Edges are
+``clk_core`` rising edges after the ingress transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ingress port register (AO)
+   * - 1
+     - context lookup
+   * - 2
+     - window position, trim, merge line address, test against the live head
+   * - 3
+     - head advanced from the write mask, merge read at the bank
+   * - 4
+     - drain scheduler picks the context
+   * - 5
+     - merged line and other lines written at the bank, drain address
+       registered beside each bank group
+   * - 6
+     - drain bank read
+   * - 7
+     - read register beside each bank
+   * - 8
+     - group gather register
+   * - 9
+     - final gather, keep, null lanes zeroed, PDU mark
+   * - 10
+     - drain buffer, clamp, drain port register (AO), ``drain_tvalid`` high
+   * - 11
+     - earliest drain transfer
+
+The bound is 14 cycles, which leaves three cycles for long wires. Any stage
+that the RTL adds is entered in this table, with its edge.
+
+The head may move ahead of the bank write, but a drain read of a line cannot
+come before that line's write, since the pick at edge 4 reads at edge 6 and
+the write lands at edge 5. A hold in the write pipeline holds the head
+advance of the held beat with it.
+
+The drain buffer has 8 entries, two more than the six stages from the pick
+to the buffer. The scheduler picks only while it has a credit, and a credit
+returns when a beat leaves the buffer. The window test uses the drain
+pointer of completed bank reads, and the beats read but not yet sent are at
+most the 8 credits and the two always-on drain registers, 320 bytes. That
+lies inside the 512 bytes that the interface specification allows.
+
+Bank arbitration
+----------------
+
+Each bank has one port, shared by segment writes, merge reads and drain
+reads. Collisions are rare at the sustained rate (a beat uses about 2.5
+banks on the write side and 2 on the drain side, out of 16), but each case
+has a fixed outcome.
+
+Writes have a fixed slot at edge 5 of their beat. Their banks are known at
+edge 2, three edges ahead.
+
+The bank of a merge read is known at edge 2, one edge before the read. A
+merge read that meets a bank written in the same cycle waits one cycle, and
+holds its stage and the younger beats. Older beats go on.
+
+The drain scheduler picks a line pair at edge 4 for a read at edge 6, and it
+sees the write banks of edge 6 when it picks. It chooses a pair whose banks
+are free of those writes and of any merge read waiting for that cycle, and
+an issued drain read cannot fail.
+
+A merge read's bank becomes known only one edge ahead, after the drain pick
+for that cycle is committed. A merge read that meets an issued drain read
+therefore waits one cycle, holding only its stage and the younger beats.
+Picks made after that treat the waiting bank as taken in the cycle of the
+retried merge read.
+
+A context that has lost two picks in a row to bank conflicts takes its banks
+at the third. The write pipeline then holds for one cycle to move its
+writes out of the drain read's cycle.
+
+The sustained target of 0.7 beats a cycle each way is counted as payload
+bytes divided by 32, with all holds and waits included.
+
+Head update
+-----------
+
+The scanner is the only writer of the head. Its update stage takes one
+registered row a cycle, either a valid row read from a macro or the mask of
+a write that reaches the head. It keeps the head and lap of the context in
+a register of its own. The one-cycle loop is then a parity compare, masking
+below the head, a 64-bit find-first-zero, an add and a select, without the
+table's read multiplexer. When the next row is for the same context the
+select takes the stage's result. The table copy is written a cycle later,
+and each reader of the head (ingress lookup, drain scheduler, next scan)
+forwards from the latest results.
+
+A head write does not move the head backwards. A row update carries the
+head row and lap from the time of its read and is dropped if either has
+changed since. A write mask shows only the bytes just written. When the head
+stops at the end of a mask, the context is therefore queued for a row read.
+
+A write is tested against the head at edge 2, and a scan can move the head
+at the same time. The write can then miss the head it should have advanced.
+To cover this, a row read of the context is queued whenever a valid write
+lands in the head's current row, and whenever the head enters a new row.
+The row read is issued after the valid write and sees the new bits. A row
+written while a scan of it is in flight queues the context again.
+
+Power sequence
+--------------
+
+``rab_power_ctrl`` on ``clk_core`` and ``rab_pm_if`` on ``clk_pm`` carry
+out the four-phase handshake of the interface specification. The controller
+acts on the level of the synchronized request in its on and off states only.
+The request reaches it through two ``clk_pm`` stages and three ``clk_core``
+flops.
+
+Going to sleep, the controller first waits until the ingress has closed the
+segment it is passing to ``u_switched`` and no command is pending. New
+segments take the bypass from then on. It then raises ``quiesce_req``.
+``u_switched`` answers with ``quiesced`` when all of the following hold:
+
+* the write pipeline is empty,
+* the scan queue and the scan pipeline are empty,
+* every enabled context is drained up to its head,
+* the drain buffer is empty and its last beat has been taken,
+* the walk that reports ``E - H`` of each enabled context to
+  ``BYTES_LOST_AT_SLEEP`` has finished (one context a cycle).
+
+The scan conditions matter, because in-order bytes waiting for a scan have
+not yet moved the head and would otherwise be counted as lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` cycle
+     - Going to sleep (from ``quiesced``)
+     - Waking (from the request seen low)
+   * - 0
+     - clamps closed, all contexts disabled
+     - switched clock enabled, switched reset held
+   * - 1
+     - switched reset asserted
+     - first switched clock edge under reset
+   * - 3
+     - switched clock stopped
+     -
+   * - 4
+     - acknowledge state set
+     -
+   * - 16
+     -
+     - switched reset released after 16 edges
+   * - 17
+     -
+     - clamps opened, segments steered back from the next segment boundary
+   * - 18
+     -
+     - acknowledge state cleared
+
+``pm_sleep_ack`` follows the acknowledge state through a two-stage ``clk_pm``
+synchronizer and the port register. It moves two to three ``clk_pm``
+cycles after the state. The chip removes ``VDD_SW`` only while
+``pm_sleep_ack`` is high and drops ``pm_sleep_req`` only after the supply is
+back.
+
+All contexts are disabled after waking. Global registers and counters live
+on ``VDD`` and are kept.
+
+Resets
+------
+
+Both reset ports are asserted asynchronously and released through a
+two-stage reset synchronizer on their clock. The switched domain has
+only the synchronous reset from the controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - clears the always-on ``clk_core`` logic. The controller goes to off
+       (clamps closed, switched reset asserted, clock stopped), which
+       disables all contexts, and then follows the request level. The
+       acknowledge state is held.
+   * - ``rst_pm_n``
+     - 3 ``clk_pm`` cycles
+     - clears the request synchronizer and the handshake logic on
+       ``clk_pm``. The controller holds its state until the ready flag shows
+       a refilled synchronizer. ``pm_sleep_ack`` is held.
+   * - both together
+     - the longer of the two
+     - clears everything, the acknowledge state and ``pm_sleep_ack``
+       included, through a reset that is asserted only while both ports are
+       low.
+   * - switched reset
+     - 16 switched clock edges
+     - clears ``u_switched`` while the clamps are closed
+
+Each minimum is one cycle more than the deepest synchronizer chain that the
+reset clears on its clock. On ``clk_core`` the request from ``clk_pm``
+passes two synchronizer stages and a register that keeps it one cycle behind
+the ready flag. That makes three flops, and ``rst_core_n`` lasts four
+cycles. On ``clk_pm`` the request synchronizer has two stages, and
+``rst_pm_n`` lasts three. The extra cycle covers an assertion that falls
+next to a clock edge. The switched reset is held for 16 edges so that it
+covers a registered reset tree into about 16,000 flops with room to spare.
+
+A reset of ``clk_core`` alone cannot change ``pm_sleep_ack``. The
+acknowledge state is kept apart from the controller's reset and moves only
+once the controller rests in the state that the request level asks for. The
+``pm_sleep_ack`` register also holds while the ``clk_pm`` side sees
+``rst_core_n`` asserted.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Drives
+   * - ``clk_core``
+     - 0.714 ns (1.4 GHz)
+     - ``func``, ``rail_off``
+     - always-on logic, and ``u_switched`` through the clock gate
+   * - ``clk_core``
+     - 10 ns (100 MHz)
+     - ``shift``
+     - scan chains 1 to 19
+   * - ``clk_pm``
+     - 10 ns, asynchronous to ``clk_core``
+     - all
+     - ``rab_pm_if``, scan chain 0
+
+Uncertainty is 20 ps for setup and 8 ps for hold, on top of 5% OCV.
+
+``clk_core`` enters on the west edge. Its root and all buffers that feed
+always-on flops stay in the always-on region. The switched tree starts at
+``rab_clock_gate`` (an ICG cell in the always-on region) and its buffers sit
+in the switched region, on ``VDD_SW``. The always-on port registers and the
+switched flops that talk to them across the boundary are balanced to one
+insertion delay.
+
+Crossings between ``clk_pm`` and ``clk_core`` are levels only, through
+``rab_sync``. Each ``pm_`` port and each crossing is bounded by a maximum
+delay of 5 ns.
+
+The banks need 50 ps of hold on all inputs at all corners, from their
+typical-only view. Closing that with buffers would take thousands of cells,
+so we give the bank clock pins an early tap from the switched tree, about
+40 ps ahead of the flops that launch into the banks (an estimate). The same
+skew is charged to setup on each bank input path, and gives the bank
+outputs the same amount back.
+
+Scan
+----
+
+All flops are scan flops. Chains do not cross domains or clocks, and each
+chain is stitched by location after placement. Shift runs at 100 MHz on both
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Clock
+     - Flops each (estimate)
+   * - 0
+     - always-on
+     - ``clk_pm``
+     - about 20
+   * - 1 to 3
+     - always-on
+     - ``clk_core``
+     - about 1,000
+   * - 4 to 19
+     - switched
+     - ``clk_core`` through the clock gate
+     - about 1,000
+
+The switched chains leave ``u_switched`` through clamps, which ``scan_mode``
+holds open. In ``scan_mode`` the reset synchronizers pass their reset input
+through, the switched reset is released, the clock gates are enabled and
+``pm_sleep_ack`` is held low. A shift through a chain of 1,000 flops takes
+10 us.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle without its northeast quarter, where the TCP
+engine sits. The macros take 24,720 um\ :sup:`2` (16 banks of 16.72 by 84 um
+and 8 valid macros of 8.36 by 33.6 um). At about 0.15 um\ :sup:`2` a cell,
+80,000 cells take about 12,000 um\ :sup:`2` (an estimate). At 63%
+utilization the L is then (24,720 + 12,000) / 0.63 = 58,300 um\ :sup:`2`.
+The full rectangle is 4/3 of that, 77,700 um\ :sup:`2`, or 341 by 228 um
+at 3:2. We take 340 by 228 um, which the row grid makes 340.2 by 226.8 um.
+The first synthesis replaces the cell estimate, and the outline follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - bounding box
+     - 340.2 by 226.8 um
+   * - lower arm
+     - 340.2 by 113.4 um
+   * - upper-left arm
+     - 170.1 by 113.4 um
+   * - notch (TCP engine)
+     - 170.1 by 113.4 um, northeast
+   * - area of the L
+     - 57,870 um\ :sup:`2`, 63.5% used by the estimate
+
+Macros
+~~~~~~
+
+Macros stay upright (R0 or MY), because their pins are on M4 along one
+long edge. Macros go in facing pairs, the west member mirrored, with a pin
+channel of about 10 um between them. A bank pair is then 43.4 by 84 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Place
+   * - upper arm
+     - banks 0 to 5, three pairs
+     - against the north edge of the upper-left arm
+   * - lower-left
+     - banks 6 to 11, three pairs
+     - above the south band, in the same columns as the upper arm
+   * - east
+     - banks 12 to 15, two pairs
+     - above the south band at the east end of the lower arm
+   * - valid macros
+     - eight, four pairs
+     - two rows of two pairs below the notch, just east of the bend
+
+The context table, scanner and write path share the zone around the bend
+with the valid macros. West of the always-on strip, the upper and lower bank
+groups leave a band about 40 um high between them. East of the strip, the
+lower arm has about 70 um up to the east group, with the valid macros at its
+north end. This zone is budgeted at the first floorplan against the table at
+the chosen ``CONTEXT_COUNT`` (about 9,900 flops at 64).
+
+The drain gather runs from the three bank groups to the drain port registers
+in the south band. Each group's gather register (edge 8) sits on the south
+side of its group, and the final gather (edge 9) and the drain buffer sit
+just above the band near the drain pins. The longest leg, from the upper
+group across the bend, is about 200 um.
+
+Always-on region
+~~~~~~~~~~~~~~~~
+
+The always-on region is a strip about 12 um wide just inside the notch's
+east-facing edge, running the full height of the L, and a band about 11 um
+high along the south edge. The strip holds the ingress port and the
+configuration unit, the band holds the drain port, the bypass FIFO, the
+clamps of the drain beat and, at its west end, the clock root, the reset
+synchronizers and the power controller. Its cells come to about
+2,500 um\ :sup:`2` (an estimate) in about 6,000 um\ :sup:`2`.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Layers
+   * - ingress
+     - notch's east-facing edge (113.4 um)
+     - 331
+     - M4, M6
+   * - drain
+     - south
+     - 338
+     - M5, M7
+   * - clocks, resets, handshake, scan
+     - west, at the south band
+     - 48
+     - M4, M6
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+----------------------
+
+Each region has separate rails and straps. The standard-cell rows carry M1
+and M2 rails, on ``VDD_SW`` in the switched region and ``VDD`` in the
+always-on region, with ``VSS`` in both. Straps on M5 to M7 join the rails
+and the macros' M4 supply pins to the M8 and M9 meshes of each rail. The
+macros take their supply from ``VDD_SW``.
+
+The sign-off limit is 2.4% at the sustained workload's power. Static drop
+scales with current, which makes it 3% at 1.25 times the workload's power.
+At 0.63 V the limit is 15.1 mV at the workload and 18.9 mV at 1.25 times.
+Currents below are the power divided by 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Rail
+   * - 16 banks at 2.5 mW (full rate)
+     - 40.0 mW
+     - ``VDD_SW``
+   * - 8 valid macros at 1.2 mW (full rate)
+     - 9.6 mW
+     - ``VDD_SW``
+   * - switched logic (estimate, middle of 30 to 60 mW)
+     - 45 mW
+     - ``VDD_SW``
+   * - always-on logic (estimate)
+     - 5 mW
+     - ``VDD``
+   * - total
+     - about 100 mW
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Current at 0.63 V
+     - At 1.25 times
+   * - ``VDD_SW`` (95 mW)
+     - 150 mA
+     - 188 mA
+   * - ``VDD`` (5 mW)
+     - 8 mA
+     - 10 mA
+   * - ``VSS``
+     - 158 mA
+     - 198 mA
+
+``VDD_SW`` carries about 95% of the current. It gets most of the M8 and
+M9 tracks that are not ``VSS``, and ``VDD`` keeps a few straps over the
+always-on strip and band. The macros alone draw 49.6 mW, or 79 mA at
+0.63 V. A bank dissipates 1.8 W/mm\ :sup:`2` over its footprint and a valid
+macro 4.3 W/mm\ :sup:`2`. The valid macros are the densest load and get
+straps on both sides of each pair.
+
+Each rail has bumps at a 50 um pitch, which gives about 20 sites for each
+rail over the L and about 9 mA a ``VDD_SW`` bump at 1.25 times. A bump is
+modelled as feed points on each M9 strap under its pad, not as one point,
+because a single point feed overstates the drop near it.
