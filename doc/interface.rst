@@ -353,7 +353,11 @@ are zero.
    * - 6
      - malformed packet
 
-A command with a nonzero status has no effect.
+A command with a nonzero status has no effect. Where several statuses apply,
+the first in this order is given: 6, 1, 2, 3, 4 for start and stop, and 6,
+1, 5, 2, 4 for reads. A global register read never gives 2 or 4. A write to
+any address but ``SCRATCH`` gives status 5. A context register address is
+one that lies from ``0x1000`` to ``0x1FFF`` and is a multiple of 4.
 
 Registers
 ---------
@@ -416,7 +420,8 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
    * - ``0x011C``
      - ``CONFIG_PACKETS``
      - R
-     - configuration packets received, malformed ones included
+     - configuration packets received, malformed ones included. A read
+       of this counter counts its own packet
 
 Context registers sit at ``0x1000 + 16 x context`` and are read through the
 switched domain. For these the context is taken from the address, and status
