@@ -390,14 +390,21 @@ The first byte of an in-order segment, with the drain idle and
    * - 8
      - group gather register
    * - 9
-     - final gather, keep, null lanes zeroed, PDU mark
+     - final gather, keep, null lanes zeroed
    * - 10
-     - drain buffer, clamp, drain port register (AO), ``drain_tvalid`` high
+     - PDU tracker output register (added in the RTL)
    * - 11
+     - drain buffer (passed straight through when empty), clamp, drain port
+       register (AO), ``drain_tvalid`` high
+   * - 12
      - earliest drain transfer
 
-The bound is 14 cycles, which leaves three cycles for long wires. Any stage
-that the RTL adds is entered in this table, with its edge.
+The PDU tracker needs the beat's header bytes and its context's state in one
+cycle, so we gave it its own register at edge 10. That leaves two cycles of
+the 14 for long wires. Any stage that the RTL adds is entered in this table,
+with its edge. Edge 4 holds only when the scheduler is idle and takes the
+context straight from the head update. Otherwise the round robin registers
+its choice a cycle earlier.
 
 The head may move ahead of the bank write, but a drain read of a line cannot
 come before that line's write, since the pick at edge 4 reads at edge 6 and
