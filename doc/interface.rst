@@ -17,7 +17,7 @@ Parameters
      - Value
      - Meaning
    * - ``CONTEXT_COUNT``
-     - 64 (16 to 80 accepted)
+     - 16 in this build (16 to 80 accepted)
      - number of connections (contexts)
    * - ``WINDOW``
      - largest power of two not above 65536 / ``CONTEXT_COUNT``
