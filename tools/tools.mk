@@ -1,0 +1,16 @@
+# Team tools: synthesis, place and route, simulation, equivalence
+
+# Synthesis
+SYNTH := gatesyn $(CURDIR)/tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+
+# Place and route: every layout stage is an OpenROAD Tcl script
+PNR := laypnr -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# Simulation, four-state
+SIM := poppy sim
+SIM_SEED ?= 1
+
+# Equivalence
+EQUIV := eqcheck
