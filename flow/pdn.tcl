@@ -1,0 +1,106 @@
+# Power grid: VDD_SW over the switched halves, VDD over the always-on strip and band
+
+source [file join [file dirname [info script]] load.tcl]
+source $root/flow/geometry.tcl
+source $root/flow/domains.tcl
+
+# Supplies
+connect_supplies $switched_boxes
+
+# Domains
+# The power grid takes region domains of one box, so each half of the switched fence gets a region of
+# its own for pdngen, removed again once the grid is built. The always-on strip and band are the core domain.
+set switched_regions {}
+foreach name {PD_SW_WEST PD_SW_EAST} box $switched_boxes {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region {*}[lmap value $box { to_dbu $value }]
+    lappend switched_regions $region
+}
+set_voltage_domain -name Core -power VDD -ground VSS
+set_voltage_domain -name PD_SW_WEST -region PD_SW_WEST -power VDD_SW -ground VSS
+set_voltage_domain -name PD_SW_EAST -region PD_SW_EAST -power VDD_SW -ground VSS
+
+# Rails and straps
+# Every domain runs from M1 rails to an M8 and M9 mesh. The always-on M8 straps sit half a pitch off the
+# switched ones, so the switched M8 straps can be joined across the strip between them.
+set mesh_pitch 10.8
+set switched_m8_offset 2.0
+set always_on_m8_offset [expr {fmod($ao_band_y1 - $core_y0 + $switched_m8_offset + $mesh_pitch / 2, $mesh_pitch)}]
+foreach {grid domain m8_offset} [list always_on Core $always_on_m8_offset \
+        switched_west PD_SW_WEST $switched_m8_offset switched_east PD_SW_EAST $switched_m8_offset] {
+    define_pdn_grid -name $grid -voltage_domains $domain -pins M9
+    add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+    add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset $m8_offset
+    add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
+    add_pdn_connect -grid $grid -layers {M1 M2}
+    add_pdn_connect -grid $grid -layers {M2 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    # The stock via arrays between M6 and M7 and between M8 and M9 break the cut spacing rules.
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# Macro grids: the M5 straps meet the M4 supply pins of every macro, one grid for each switched half
+set block [ord::get_db_block]
+foreach domain {PD_SW_WEST PD_SW_EAST} box $switched_boxes {
+    lassign [lmap value $box { to_dbu $value }] x0 y0 x1 y1
+    set patterns {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set bbox [$inst getBBox]
+        if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && [$bbox yMin] >= $y0 && [$bbox yMax] <= $y1} {
+            lappend patterns "^[regsub -all {[^A-Za-z0-9_]} [$inst getName] .]\$"
+        }
+    }
+    define_pdn_grid -name macros_$domain -voltage_domains $domain -macro -instances $patterns \
+        -halo [lrepeat 4 $macro_halo]
+    add_pdn_connect -grid macros_$domain -layers {M4 M5}
+}
+
+pdngen
+foreach region $switched_regions {
+    odb::dbRegion_destroy $region
+}
+
+# M8 bridges across the always-on strip
+# Each M8 strap of the east half meets its twin in the west half at the same height, so one wire joins
+# the two halves of VDD_SW (and of VSS) over the strip.
+set m8 [[ord::get_db_tech] findLayer M8]
+set west_end [to_dbu $ao_strip_x0]
+set east_start [to_dbu $notch_core_x]
+set bridges 0
+foreach net_name {VDD_SW VSS} {
+    set net [$block findNet $net_name]
+    set west {}
+    set east {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m8} continue
+            set key [list [$sbox yMin] [$sbox yMax]]
+            if {[$sbox xMax] <= $west_end} {
+                dict set west $key [$sbox xMax]
+            } elseif {[$sbox xMin] >= $east_start} {
+                dict set east $key [$sbox xMin]
+            }
+        }
+    }
+    set bridge [odb::dbSWire_create $net ROUTED]
+    dict for {key x1} $east {
+        if {![dict exists $west $key]} continue
+        lassign $key y0 y1
+        odb::dbSBox_create $bridge $m8 [dict get $west $key] $y0 $x1 $y1 STRIPE
+        incr bridges
+    }
+}
+puts "M8 bridges across the strip: $bridges"
+check_power_grid -net VDD_SW
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def

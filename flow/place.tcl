@@ -1,0 +1,62 @@
+# Placement with timing repair at the slow corner
+
+source [file join [file dirname [info script]] load.tcl]
+source $root/flow/geometry.tcl
+source $root/flow/domains.tcl
+
+# Clock wires are estimated on M5, where the tree will run.
+set_wire_rc -clock -layer M5
+
+# Port buffers
+buffer_ports -inputs -outputs
+assign_new_cells
+
+# Global placement
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+assign_new_cells
+detailed_placement
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+assign_new_cells
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Supplies of the added cells
+connect_supplies $switched_boxes
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes $slow_corner -path_group clk_core -group_path_count 5 \
+    -fields {slew capacitance input_pin} -digits 1 > $stage_dir/timing.rpt
+report_checks -path_delay max -scenes $slow_corner -group_path_count 50 -format end -digits 1 > $stage_dir/endpoints.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -format end -digits 1 >> $stage_dir/endpoints.rpt
+report_wns -max -digits 1 > $stage_dir/summary.rpt
+report_tns -max -digits 1 >> $stage_dir/summary.rpt
+report_design_area >> $stage_dir/summary.rpt
+report_cell_usage >> $stage_dir/summary.rpt
+
+# Threshold voltage mix, taps left out
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set report [open $stage_dir/summary.rpt a]
+dict for {vt count} $counts {
+    puts $report [format "%-3s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $report
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
