@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=2",
+      "+test=random",
       "+test=power",
       "+test=reset_core",
       "+test=reset_pm",
