@@ -476,6 +476,30 @@ lands in the head's current row, and whenever the head enters a new row.
 The row read is issued after the valid write and sees the new bits. A row
 written while a scan of it is in flight queues the context again.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The protocol models (Granadilla-RAB protocol models) fixed the following
+rules, which the RTL keeps:
+
+* The window is tested once for each beat, against the drain pointer of
+  completed bank reads. A beat left with no kept byte is a bubble.
+* A duplicate that passed the window test may still write bytes that were
+  drained after its test. The write path is in order, so those lanes hold
+  the same bytes and nothing is lost.
+* A write mask covers only the lines that its own bank write completes. A
+  byte left in the carry register does not move the head until the next
+  beat writes its line.
+* Only a partial first or last kept line is read and merged.
+* A valid row read in the same cycle as a write to that row returns the old
+  bits, and the write counts as made during the scan.
+* The update stage takes a write mask ahead of a row. A row that loses is
+  dropped and its context queued again. A row update that reaches the end
+  of its row queues the next row.
+* The drain scheduler cannot see a merge read when it picks, because the
+  merge bank is known only one edge ahead. The merge read therefore waits
+  for an issued drain read, as it does for a write.
+
 Power sequence
 --------------
 
