@@ -476,6 +476,14 @@ lands in the head's current row, and whenever the head enters a new row.
 The row read is issued after the valid write and sees the new bits. A row
 written while a scan of it is in flight queues the context again.
 
+A beat that follows a live write mask of its own context in the window
+stage is taken as live too, because the head it tested has not yet moved.
+Each mask also carries the beat's written bits in the next row. When the
+head runs off the end of the mask's row it continues to the first zero of
+those bits, so one segment can carry the head across a row boundary. That
+second find-first-zero does not depend on the head and stays out of the
+one-cycle loop. The head entering a new row still queues a row read.
+
 Protocol rules
 ~~~~~~~~~~~~~~
 
@@ -607,7 +615,11 @@ A reset of ``clk_core`` alone cannot change ``pm_sleep_ack``. The
 acknowledge state is kept apart from the controller's reset and moves only
 once the controller rests in the state that the request level asks for. The
 ``pm_sleep_ack`` register also holds while the ``clk_pm`` side sees
-``rst_core_n`` asserted.
+``rst_core_n`` asserted, and it falls only while the controller's on flag
+is seen on ``clk_pm``. That flag crosses through a synchronizer that
+``rst_core_n`` clears at once, so a clear of the acknowledge that was in
+flight when the core was reset during power-up waits for the next
+power-up to finish.
 
 Clocking
 --------
