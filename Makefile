@@ -19,8 +19,8 @@ LOAD := flow/load.tcl $(KIT) $(SDC)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place picture check-floorplan model bench signoff-early FORCE
-all: place
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute final gds final-picture bumps check-domains picture scan-sim check-floorplan model bench signoff-early FORCE
+all: final gds final-picture bumps
 
 # Stage keys
 # A stage reruns only when the key of its inputs changes: the key is a hash of their contents and of the
@@ -76,6 +76,64 @@ $(FLOW)/place/$(TOP).odb: $(FLOW)/place/inputs.key
 	$(call run_stage,place,$(PNR) flow/place.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/pdn/$(TOP).odb))
 place: $(FLOW)/place/$(TOP).odb
 
+# Scan stitching by location
+LAYOUT := flow/settings/layout.tcl flow/report.tcl
+$(FLOW)/stitch/inputs.key: $(FLOW)/place/$(TOP).odb flow/stitch.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/stitch/$(TOP).odb: $(FLOW)/stitch/inputs.key
+	$(call run_stage,stitch,$(PNR) flow/stitch.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/place/$(TOP).odb))
+stitch: $(FLOW)/stitch/$(TOP).odb
+
+# Clock tree and timing repair at both corners
+$(FLOW)/cts/inputs.key: $(FLOW)/stitch/$(TOP).odb flow/cts.tcl flow/clock_tree.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/cts/$(TOP).odb: $(FLOW)/cts/inputs.key
+	$(call run_stage,cts,$(PNR) flow/cts.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/stitch/$(TOP).odb))
+cts: $(FLOW)/cts/$(TOP).odb
+
+# Global route with repair on the routes
+$(FLOW)/groute/inputs.key: $(FLOW)/cts/$(TOP).odb flow/groute.tcl flow/clock_tree.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/groute/$(TOP).odb: $(FLOW)/groute/inputs.key
+	$(call run_stage,groute,$(PNR) flow/groute.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/cts/$(TOP).odb))
+groute: $(FLOW)/groute/$(TOP).odb
+
+# Detailed route
+$(FLOW)/droute/inputs.key: $(FLOW)/groute/$(TOP).odb flow/droute.tcl $(LAYOUT) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/droute/$(TOP).odb: $(FLOW)/droute/inputs.key
+	$(call run_stage,droute,$(PNR) flow/droute.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/groute/$(TOP).odb))
+droute: $(FLOW)/droute/$(TOP).odb
+
+# Fill, extracted timing, final database, DEF and netlist
+$(FLOW)/final/inputs.key: $(FLOW)/droute/$(TOP).odb flow/final.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/final/$(TOP).odb: $(FLOW)/final/inputs.key
+	$(call run_stage,final,$(PNR) flow/final.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/droute/$(TOP).odb))
+final: $(FLOW)/final/$(TOP).odb
+
+# GDS merged from the final DEF and the kit's cell layouts
+$(FLOW)/final/$(TOP).gds: $(FLOW)/final/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/final/$(TOP).def $@ > $(FLOW)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW)/final/gds.log; exit 1; }
+gds: $(FLOW)/final/$(TOP).gds
+
+# Final layout picture
+$(FLOW)/final/$(TOP).png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
+final-picture: $(FLOW)/final/$(TOP).png
+
+# Bump feed points for the IR analysis, from the final grid
+signoff/$(TOP).bumps.toml: $(FLOW)/final/$(TOP).odb scripts/bump_sources.tcl
+	env STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) BUMPS_TOML=$(abspath $@) TOP=$(TOP) \
+	    $(PNR) scripts/bump_sources.tcl > $(FLOW)/final/bumps.log 2>&1 || { tail -20 $(FLOW)/final/bumps.log; exit 1; }
+bumps: signoff/$(TOP).bumps.toml
+
+# Clock and repair buffers held to their power domains
+check-domains: $(FLOW)/final/$(TOP).odb
+	env STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) TOP=$(TOP) $(PNR) scripts/check_domains.tcl
+
 # Layout picture of the placed design
 $(FLOW)/place/$(TOP).png: $(FLOW)/place/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/place/$(TOP).def) PICTURE_PNG=$(abspath $@) \
@@ -83,25 +141,29 @@ $(FLOW)/place/$(TOP).png: $(FLOW)/place/$(TOP).odb flow/picture.tcl
 picture: $(FLOW)/place/$(TOP).png
 
 # Floorplan and scan targets held against the placed design
-check-floorplan: $(FLOW)/place/$(TOP).odb
-	env STAGE_DIR=$(abspath $(FLOW)/place) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(FLOW)/place/$(TOP).odb) \
+check-floorplan: $(FLOW)/stitch/$(TOP).odb
+	env STAGE_DIR=$(abspath $(FLOW)/stitch) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(FLOW)/stitch/$(TOP).odb) \
 	    $(PNR) scripts/check_floorplan.tcl
 
 # Constraints and taps before routing
 signoff-early: $(FLOW)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/place/$(TOP).def
 
+# Scan shift simulation of the stitched netlist; SCAN_CUT=N cuts chain N to see the check fail
+SCAN_NETLIST ?= $(FLOW)/stitch/$(TOP).v
+SCAN_CHAINS ?= $(FLOW)/stitch/$(TOP).chains
+SCAN_RUN := $(FLOW)/scan_shift/$(basename $(notdir $(SCAN_NETLIST)))$(if $(SCAN_CUT),_cut$(SCAN_CUT))
+scan-sim: $(FLOW)/stitch/$(TOP).odb
+	scripts/scan_shift_inputs.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_RUN) $(SCAN_CUT)
+	$(SIM) -I $(SCAN_RUN) -nospecify -f $(SCAN_RUN)/files.f --top scan_shift_tb --seed $(SIM_SEED) \
+	    > $(SCAN_RUN)/sim.log 2>&1 || { grep "^SCAN" $(SCAN_RUN)/sim.log; tail -5 $(SCAN_RUN)/sim.log; exit 1; }
+	@grep "^SCAN" $(SCAN_RUN)/sim.log
+	@tail -5 $(SCAN_RUN)/sim.log | grep -q "^SCAN PASS" || { echo "scan shift: no pass line in $(SCAN_RUN)/sim.log"; exit 1; }
+
 # Protocol models
 MODELS := $(sort $(wildcard model/*.m))
 model:
-	@test -n "$(MODELS)" || { echo "model: no models in model/"; exit 1; }
-	@mkdir -p build/model
-	@for model in $(MODELS); do \
-	    name=$$(basename $$model .m); \
-	    rumur --output build/model/$$name.c $$model \
-	    && cc -std=c11 -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread \
-	    && timeout 300 build/model/$$name || exit 1; \
-	done
+	$(MAKE) -C model model
 
 # Testbench on the RTL
 bench:
@@ -110,3 +172,6 @@ bench:
 	    --top $(TOP)_tb --seed $(SIM_SEED)
 
 FORCE:
+
+# Continuous integration
+include ci.mk

@@ -98,3 +98,42 @@ proc connect_supplies {switched_boxes} {
     }
     puts "connect_supplies: $count instances on VDD_SW"
 }
+
+# Always-on cells that a step dropped inside the switched fence move to the nearest point of the
+# always-on strip or band, so that legalization finds them a site of their own supply.
+proc move_always_on_out {switched_boxes always_on_boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set inside 0
+        foreach region_box $switched_boxes {
+            lassign $region_box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set inside 1
+            }
+        }
+        if {!$inside} continue
+        set best ""
+        foreach region_box $always_on_boxes {
+            lassign $region_box x0 y0 x1 y1
+            set near_x [expr {min(max($x, $x0 + 0.5), $x1 - 0.5)}]
+            set near_y [expr {min(max($y, $y0 + 0.3), $y1 - 0.3)}]
+            set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $near_x $near_y]
+            }
+        }
+        lassign $best distance near_x near_y
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        $inst setLocation [expr {round($near_x * $dbu - $width / 2.0)}] [expr {round($near_y * $dbu - $height / 2.0)}]
+        incr moved
+    }
+    puts "move_always_on_out: $moved always-on cells moved out of PD_SW"
+}

@@ -50,7 +50,9 @@ foreach {west east} $east_group column {0 1} {
 set valid_master [[ord::get_db] findMaster fakeregfile_128x64]
 set valid_width [expr {[$valid_master getWidth] / 1000.0}]
 set valid_height [expr {[$valid_master getHeight] / 1000.0}]
-set valid_channel 6.0
+# Each valid macro has over 200 pins on its channel edge, and a 6 um channel left the detailed router
+# thousands of markers there, so the pairs get 11 um.
+set valid_channel 11.0
 set valid_pair_width [expr {2 * $valid_width + $valid_channel}]
 set valid_x [expr {$notch_core_x + $macro_halo + 1.0}]
 set valid_top_y [expr {$notch_core_y - $macro_halo - 1.0 - $valid_height}]

@@ -263,81 +263,44 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] scan_flops \
     "[llength $scan_flops] scannable flops, [llength $plain] plain [lrange $plain 0 3]"
 
-# Scan chains by domain
-# A flop whose scan input still comes from its own output, directly or through buffers, is on no chain.
-proc driver_of {net} {
-    while {$net ne "NULL"} {
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+# Scan chains by domain and clock
+# Each chain runs from scan_in[i] to scan_out[i] with one domain and one clock source: chain 0 the clk_pm
+# flops, 1 to 3 the always-on clk_core flops, 4 to 19 the switched flops behind the clock gate. A chain
+# holds at most about 1,000 flops (taken as 1,200) and never ends on a synchronizer's first stage.
+source $root/flow/scan_chains.tcl
+set chain_faults {}
+set lengths {}
+set on_chains [dict create]
+foreach group $scan_chain_groups {
+    lassign $group domain clock first last
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lassign [trace_chain $chain] flops inversion end
+        lappend lengths [llength $flops]
+        if {$end ne "scan_out\[$chain\]"} {
+            lappend chain_faults "chain $chain ends at '$end'"
+        }
+        if {[llength $flops] == 0 || [llength $flops] > 1200} {
+            lappend chain_faults "chain $chain holds [llength $flops] flops"
+        }
+        foreach flop $flops {
+            if {[flop_domain $flop] ne $domain || [clock_source $flop] ne $clock} {
+                lappend chain_faults "chain $chain: [$flop getName] is [flop_domain $flop] [clock_source $flop]"
             }
+            if {[dict exists $on_chains [$flop getName]]} {
+                lappend chain_faults "[$flop getName] on two chains"
+            }
+            dict set on_chains [$flop getName] $chain
         }
-        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-            return $driver
+        if {[llength $flops] && [synchronizer_first_stage [lindex $flops end]]} {
+            lappend chain_faults "chain $chain ends on [[lindex $flops end] getName]"
         }
-        set net [[$driver findITerm A] getNet]
-    }
-    return "NULL"
-}
-set loose 0
-foreach flop $scan_flops {
-    if {[string match *__scan_mux [$flop getName]]} {
-        set scan_in [$flop findITerm A2]
-        set flop [$block findInst [string range [$flop getName] 0 end-10]]
-    } else {
-        set scan_in [$flop findITerm SI]
-    }
-    if {[$scan_in getNet] eq "NULL" || [driver_of [$scan_in getNet]] eq $flop} {
-        incr loose
     }
 }
+set loose [expr {[llength $scan_flops] - [dict size $on_chains]}]
 if {$loose} {
-    verdict 0 scan_chains "chains are not stitched yet: $loose of [llength $scan_flops] flops take their own output as scan input"
-} else {
-    # Each chain runs from scan_in[i] to scan_out[i], and every flop on it shares one domain and one clock.
-    set mixed {}
-    set lengths {}
-    for {set chain 0} {$chain < 20} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set domains {}
-        set clocks {}
-        set length 0
-        set visited [dict create]
-        while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
-            dict set visited [$net getName] 1
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set pin [[$iterm getMTerm] getName]
-                set master_name [[$inst getMaster] getName]
-                if {$pin eq "SI" || ($pin eq "A2" && [string match *__scan_mux [$inst getName]])} {
-                    if {$pin eq "A2"} {
-                        set inst [$block findInst [string range [$inst getName] 0 end-10]]
-                    }
-                    lappend domains [expr {[$inst getGroup] ne "NULL"}]
-                    lappend clocks [[[$inst findITerm CLK] getNet] getName]
-                    incr length
-                    set next [[$inst findITerm QN] getNet]
-                    break
-                }
-                if {[regexp {^(BUF|INV|AND2|HB)} $master_name] && $pin eq "A"} {
-                    set next [[$inst findITerm Y] getNet]
-                }
-            }
-            set net $next
-        }
-        lappend lengths $length
-        if {[llength [lsort -unique $domains]] > 1} {
-            lappend mixed "chain $chain crosses domains"
-        }
-        if {$length == 0} {
-            lappend mixed "chain $chain is empty"
-        }
-    }
-    verdict [expr {[llength $mixed] == 0}] scan_chains "lengths $lengths [lrange $mixed 0 3]"
+    lappend chain_faults "$loose scan flops on no chain"
 }
+verdict [expr {[llength $chain_faults] == 0}] scan_chains "lengths $lengths, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
 # Routing layers
 # The flow's settings must keep signals and clocks on M1 to M7, and so must the limits that the database

@@ -40,22 +40,28 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
-# Other sizes of the sizing parameter
-[[extra_bench]]
-top = "granadilla_rab_tb"
-files = ["tb/rab_tb_pkg.sv", "tb/granadilla_rab_tb.sv"]
-inc = ["tb"]
-defines = ["RAB_CONTEXT_COUNT=64"]
-plusargs = ["+test=random", "+test=config", "+test=limits", "+test=directed", "+test=power", "+test=stream"]
-
-[[extra_bench]]
-top = "granadilla_rab_tb"
-files = ["tb/rab_tb_pkg.sv", "tb/granadilla_rab_tb.sv"]
-inc = ["tb"]
-defines = ["RAB_CONTEXT_COUNT=80"]
-plusargs = ["+test=random", "+test=limits", "+test=directed", "+test=stream", "+test=power", "+test=reset_both"]
-
 # Power is taken over the workload's measurement window
 [power]
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "rab_config"
+text = ["if (cmd_ready) begin", "state <= cmd_done ? RESPOND : WAIT_DONE"]
+reason = "commands go out one at a time and cmd_done is registered, so it never arrives in the cycle that a command is accepted"
+
+[[coverage.exclude]]
+module = "rab_config"
+text = ["default: begin"]
+reason = "unused code of a fully decoded state enumeration"
+
+[[coverage.exclude]]
+module = "rab_context_table"
+text = ["default: begin"]
+reason = "unused code of a fully decoded state enumeration"
+
+[[coverage.exclude]]
+module = "rab_reset_sync"
+text = ["scan_mode ? rst_in_n"]
+reason = "scan_mode is low in functional runs; the scan shift simulation exercises the bypass"

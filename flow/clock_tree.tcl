@@ -1,0 +1,100 @@
+# Clock tree queries and the balance of the always-on branch
+
+# Latency of a clock pin at a corner, midway between early and late
+proc clock_latency {pin_name corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
+    if {[regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Mean latency of a list of clock pins at a corner, from every tenth pin
+proc mean_latency {sinks corner} {
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $sinks]} {incr index 10} {
+        set latency [clock_latency [iterm_name [lindex $sinks $index]] $corner]
+        if {$latency ne ""} {
+            set sum [expr {$sum + $latency}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
+# {gate tree_nets switched_sinks always_on_sinks}: the clock gate, the nets behind it, the flop clock pins
+# behind it and the clk_core flop clock pins ahead of it
+proc clock_domains {} {
+    set block [ord::get_db_block]
+    set gate [lindex [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }] 0]
+    set tree_nets {}
+    set switched_sinks {}
+    set always_on_sinks {}
+    foreach {root sinks_name} [list [[$gate findITerm GCLK] getNet] switched_sinks [[$block findBTerm clk_core] getNet] always_on_sinks] {
+        set stack [list $root]
+        while {[llength $stack]} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            if {$sinks_name eq "switched_sinks"} {
+                lappend tree_nets $net
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master_name [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV)} $master_name]} {
+                    lappend stack [[$inst findITerm Y] getNet]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+                    lappend $sinks_name $iterm
+                }
+            }
+        }
+    }
+    list $gate $tree_nets $switched_sinks $always_on_sinks
+}
+
+# The switched branch passes the clock gate and runs deeper, and the tree builder balances it only coarsely
+# against the free branch. Port budgets count from the mean arrival, which the switched flops set, so delay
+# buffers ahead of the always-on branch are added or taken out until its flops are within 12 ps (half a
+# buffer) of the switched ones at the slow corner. Parasitics come from the placement or the global routes.
+proc balance_always_on {gate switched_sinks always_on_sinks estimate} {
+    global slow_corner clock_delay_buffer switched_boxes always_on_boxes
+    for {set step 0} {$step < 8} {incr step} {
+        set gap [expr {[mean_latency $switched_sinks $slow_corner] - [mean_latency $always_on_sinks $slow_corner]}]
+        puts [format "always-on branch: %.1f ps behind the switched flops at %s" $gap $slow_corner]
+        set gate_net [[$gate findITerm CLK] getNet]
+        set branch {}
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+                lappend branch $iterm
+            }
+        }
+        if {$gap > 12.0} {
+            insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [lmap iterm $branch { iterm_name $iterm }]] \
+                -buffer_name clock_balance -net_name clock_balance
+        } elseif {$gap < -12.0 && [llength $branch] == 1 && [string match clock_balance* [[[lindex $branch 0] getInst] getName]]} {
+            remove_buffers [get_cells [[[lindex $branch 0] getInst] getName]]
+        } else {
+            break
+        }
+        assign_new_cells
+        move_always_on_out $switched_boxes $always_on_boxes
+        detailed_placement
+        if {$estimate eq "global_routing"} {
+            global_route -end_incremental
+            global_route -start_incremental
+        }
+        estimate_parasitics -$estimate
+    }
+}

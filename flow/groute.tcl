@@ -1,0 +1,45 @@
+# Global routing on M2 to M7, with timing repair on the routes
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source $root/flow/geometry.tcl
+source $root/flow/domains.tcl
+source $root/flow/scan_chains.tcl
+source $root/flow/clock_tree.tcl
+source $root/flow/settings/layout.tcl
+source $root/flow/report.tcl
+set always_on_boxes [list $ao_strip_box $ao_band_box]
+
+# Shift paths stay timed, as in the clock tree stage
+unset_case_analysis [get_ports scan_enable]
+
+# Routes
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+# Timing on the routes
+estimate_parasitics -global_routing
+stage_summary $stage_dir $l_core_area
+file rename -force $stage_dir/summary.rpt $stage_dir/summary_routed.rpt
+
+# Always-on branch balanced again on the routes, then repair, legalized and rerouted where it changed cells
+global_route -start_incremental
+lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
+balance_always_on $gate $switched_sinks $always_on_sinks global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+assign_new_cells
+move_always_on_out $switched_boxes $always_on_boxes
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+check_placement -verbose
+connect_supplies $switched_boxes
+
+# Reports
+estimate_parasitics -global_routing
+stage_summary $stage_dir $l_core_area
+
+write_db $stage_dir/$top.odb
+write_def $stage_dir/$top.def
+write_guides $stage_dir/$top.guide

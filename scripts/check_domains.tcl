@@ -1,0 +1,191 @@
+# Holds every clock and repair buffer to its power domain: region, fence group and supply
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/settings/kit.tcl
+if {[info exists ::env(CHECK_DEF)]} {
+    foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+} else {
+    read_db $::env(STAGE_INPUT_DB)
+}
+source $root/flow/geometry.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set switched [$block findGroup PD_SW]
+if {$switched eq "NULL"} {
+    puts "FAIL domains: no PD_SW group in the design"
+    exit 1
+}
+
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB|CLKBUF)} [[$inst getMaster] getName]
+}
+
+proc inside_switched {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    foreach region_box $::switched_boxes {
+        lassign $region_box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc domain_of {inst} {
+    expr {[$inst getGroup] eq $::switched ? "PD_SW" : "PD_AO"}
+}
+
+# Clock buffers, from the clock ports through buffers and clock gates. Those behind a gate belong to PD_SW.
+set faults {}
+set clock_domain [dict create]
+set stack {}
+foreach port {clk_core clk_pm} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        puts "FAIL domains: no clock port $port"
+        exit 1
+    }
+    lappend stack [list [$bterm getNet] PD_AO]
+}
+set gates 0
+while {[llength $stack]} {
+    lassign [lindex $stack end] net domain
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr gates
+            if {[domain_of $inst] ne "PD_AO" || [inside_switched $inst]} {
+                lappend faults "clock gate [$inst getName] outside PD_AO"
+            }
+            lappend stack [list [[$inst findITerm GCLK] getNet] PD_SW]
+        } elseif {[is_buffer $inst] && ![dict exists $clock_domain [$inst getName]]} {
+            dict set clock_domain [$inst getName] $domain
+            lappend stack [list [[$inst findITerm Y] getNet] $domain]
+        }
+    }
+}
+if {$gates == 0} {
+    puts "FAIL domains: no clock gate found behind the clock ports"
+    exit 1
+}
+
+# Real driver and loads of a net, through buffers, memoized by net
+set driver_memo [dict create]
+proc driven_from_switched {net} {
+    global driver_memo
+    set name [$net getName]
+    if {[dict exists $driver_memo $name]} {
+        return [dict get $driver_memo $name]
+    }
+    set result 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set input [[$inst findITerm A] getNet]
+            set result [expr {$input ne "NULL" && [driven_from_switched $input]}]
+        } else {
+            set result [expr {[domain_of $inst] eq "PD_SW"}]
+        }
+    }
+    dict set driver_memo $name $result
+    return $result
+}
+
+set load_memo [dict create]
+proc load_domains {net} {
+    global load_memo
+    set name [$net getName]
+    if {[dict exists $load_memo $name]} {
+        return [dict get $load_memo $name]
+    }
+    dict set load_memo $name {}
+    set domains {}
+    if {[llength [$net getBTerms]]} {
+        lappend domains PD_AO
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend domains {*}[load_domains $output]
+            }
+        } else {
+            lappend domains [domain_of $inst]
+        }
+    }
+    set domains [lsort -unique $domains]
+    dict set load_memo $name $domains
+    return $domains
+}
+
+# Every buffer and inverter
+set clock_count 0
+set other_count 0
+set wrong_region 0
+set wrong_supply 0
+set wrong_domain 0
+foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set name [$inst getName]
+    set domain [domain_of $inst]
+    set kind buffer
+    set expected ""
+    if {[dict exists $clock_domain $name]} {
+        set kind "clock buffer"
+        set expected [dict get $clock_domain $name]
+        incr clock_count
+    } else {
+        incr other_count
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads [expr {$output eq "NULL" ? {} : [load_domains $output]}]
+        if {$input ne "NULL" && [driven_from_switched $input]} {
+            set expected PD_SW
+        } elseif {"PD_SW" ni $loads} {
+            set expected PD_AO
+        }
+    }
+
+    # Domain by what the cell drives and is driven by
+    if {$expected ne "" && $domain ne $expected} {
+        incr wrong_domain
+        lappend faults "$kind $name in $domain, expected $expected"
+    }
+
+    # Region: the fence group and the place must agree
+    if {[inside_switched $inst] != ($domain eq "PD_SW")} {
+        incr wrong_region
+        lappend faults "$kind $name of $domain placed [expr {[inside_switched $inst] ? {inside} : {outside}}] the switched region"
+    }
+
+    # Supply
+    set power [$inst findITerm VDD]
+    set net [expr {$power eq "NULL" ? "NULL" : [$power getNet]}]
+    set supply [expr {$net eq "NULL" ? "none" : [$net getName]}]
+    if {$supply ne [expr {$domain eq "PD_SW" ? "VDD_SW" : "VDD"}]} {
+        incr wrong_supply
+        lappend faults "$kind $name of $domain on $supply"
+    }
+}
+
+puts "checked $clock_count clock buffers and $other_count other buffers and inverters"
+puts "wrong domain $wrong_domain, wrong region $wrong_region, wrong supply $wrong_supply"
+foreach fault [lrange $faults 0 19] {
+    puts "  $fault"
+}
+if {[llength $faults]} {
+    puts "FAIL domains: [llength $faults] faults of buffers in the wrong region, domain or supply"
+    exit 1
+}
+puts "PASS domains"
