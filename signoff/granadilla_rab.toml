@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block
-include = "signoff/granadilla_rab.limits.toml"
+include = ["signoff/granadilla_rab.limits.toml", "signoff/granadilla_rab.bumps.toml"]
 design = "design.json"
 patience = 3
 
