@@ -38,3 +38,13 @@ otherwise. Hold is at the fast corner (FF).
      - n/a
      - 40,437
      - 123,288 (17,329 taps)
+   * - R03 first pass to GDS
+     - f5e15bd
+     - GDS
+     - -58.0
+     - -665
+     - +1.4
+     - 0
+     - 1,616
+     - 68.1% of the L
+     - 111,198
