@@ -21,15 +21,15 @@ that produced it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core`, functional and rail-off | 714 ps | placed: setup met (WNS 0) in func | R02, commit 8e7cfd0 |
+| `clk_core`, functional and rail-off | 714 ps | placed: met (WNS 0); routed and extracted in the flow: -58 ps, func only | R02 (8e7cfd0), R03 (f5e15bd) |
 | Ingress input delay | 250 ps | constrained; judged only at sign-off | not run |
 | Drain output delay | 360 ps | constrained; judged only at sign-off | not run |
 | Handshake crossings | 5 ns, synchronized | constrained; judged only at sign-off | not run |
 | SLVT share | at most 25% of cells | 14.7% placed | R02 |
 | Static IR drop per rail | 2.4% at workload power (3% at 1.25x) | not measured | not run |
-| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.93 (RTL simulation) | bench `+test=workload` |
-| Sustained throughput, drain | at least 0.7 beats/cycle | 0.83 (RTL simulation) | bench `+test=workload` |
-| First-byte latency, uncontended | at most 14 cycles | 12 cycles (isolated segments) | bench `+test=latency` |
+| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | sign-off bench, commit c5290ec |
+| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | sign-off bench, commit c5290ec |
+| First-byte latency, uncontended | at most 14 cycles | 12 cycles | sign-off bench, commit c5290ec |
 | Placed cells | about 80,000 | 105,900 without taps at 16 contexts | R02 |
 
 ## Building
@@ -73,5 +73,18 @@ KLayout. The ASAP7 kit is read where it is installed (`$FLOW_HOME`,
 
 ## Open items
 
-Open items of the sign-off command and of the project's own checks are in
-`signoff/pending`.
+The whole sign-off run has not been made yet, so `signoff/pending` is not
+filled. What is known to be open, from run R03:
+
+- setup misses by 58 ps after extraction (func, SS), at the east bank group's inputs and in the write path;
+- the router leaves 1,616 markers around the valid macros;
+- one scan chain breaks after the routing-stage repair;
+- IR drop, DRC, LVS, equivalence, gate-level simulation and the rail-off and shift modes have not been run;
+- the RTL is not frozen.
+
+Coverage reached 99.7% of lines and 99.2% of branches, and 28 of 30 mutants
+(18 of 20 in control logic) were caught, in runs of the sign-off command on
+the testbench alone. One control mutant in the acknowledge hold of the
+power-manager interface survives without a test. The testbench at 64 and 80
+contexts runs from `make bench-sizes`, because the sign-off command's
+mutant runs read the RTL at the default size only.
