@@ -15,6 +15,27 @@ unset_case_analysis [get_ports scan_enable]
 
 # Routes
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Valid macro group
+# The global router counts every M5 and M6 track over the valid macros, but their pins' wires and the
+# supply straps take a good part of them, and the detailed router was left with shorts there on M6.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set group {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+    if {$group eq ""} {
+        set group $corners
+    } else {
+        set group [list [expr {min([lindex $group 0], [lindex $corners 0])}] [expr {min([lindex $group 1], [lindex $corners 1])}] \
+            [expr {max([lindex $group 2], [lindex $corners 2])}] [expr {max([lindex $group 3], [lindex $corners 3])}]]
+    }
+}
+foreach layer {M5 M6} {
+    set_global_routing_region_adjustment $group -layer $layer -adjustment $valid_group_adjustment
+}
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # Timing on the routes

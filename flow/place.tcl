@@ -14,6 +14,15 @@ assign_new_cells
 # Global placement
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
+# The valid group's blockages steer global placement alone. Taps and end caps stand under them, which
+# legalization would count as illegal, so they go now. The notch keep-out stays.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] <= [to_dbu $notch_core_y]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
