@@ -96,7 +96,7 @@ proc flop_domain {flop} {
 }
 
 # Next element of a chain from a net: the scan input of a flop or an output port, searched through buffers,
-# inverters, lockup latches and the scan-out clamps. Returns {flop INST INVERSIONS} or {port NAME INVERSIONS} for a scan output.
+# inverters (repair also uses the clock inverters), lockup latches and the scan-out clamps. Returns {flop INST INVERSIONS} or {port NAME INVERSIONS} for a scan output.
 proc next_scan_step {net} {
     set block [ord::get_db_block]
     set stack [list [list $net 0 0]]
@@ -119,10 +119,10 @@ proc next_scan_step {net} {
             }
             if {$depth >= 40} continue
             set output ""
-            if {[regexp {^(BUF|HB)} $master_name] && $pin eq "A"} {
+            if {[regexp {^(CK)?(BUF|HB)} $master_name] && $pin eq "A"} {
                 set output Y
                 set inverting 0
-            } elseif {[string match INV* $master_name] && $pin eq "A" && ![string match *__scan_inv [$inst getName]]} {
+            } elseif {[regexp {^(CK)?INV} $master_name] && $pin eq "A" && ![string match *__scan_inv [$inst getName]]} {
                 set output Y
                 set inverting 1
             } elseif {[string match DLL* $master_name] && $pin eq "D"} {

@@ -188,6 +188,26 @@ dict for {chain flops} $chains {
 }
 puts "stitched [dict size $chains] chains, $lockups lockup latches"
 
+# Scan port buffers
+# The scan ports were constant until now, so the port buffers of placement left them out. The scan-out
+# clamps are held against repair, and let go for the moment that their output net is split.
+set scan_ports [concat [get_ports scan_in*] [get_ports scan_out*]]
+foreach port $scan_ports {
+    set name [get_full_name $port]
+    regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain
+    set driver [net_driver [[$block findBTerm $name] getNet]]
+    set kept [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]}]
+    if {$kept} {
+        [$driver getInst] setDoNotTouch 0
+    }
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_port_buffer \
+        -buffer_name scan_${direction}_buffer_$chain -net_name scan_${direction}_$chain
+    if {$kept} {
+        [$driver getInst] setDoNotTouch 1
+    }
+}
+puts "scan ports buffered: [llength $scan_ports]"
+
 # Scan enable tree
 # The enable's old buffering is taken out, and each domain gets root cells of its own (a buffer, and an
 # inverter for the scan multiplexers' inverted enable), so that the switched subtree stays in PD_SW.

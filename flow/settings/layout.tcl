@@ -6,6 +6,7 @@ set scan_band_height 4.32
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_inverter INVx3_ASAP7_75t_R
+set scan_port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are estimated on M5, where the trunks run. The tree aims at 60 ps of clock-pin slew at the
@@ -29,7 +30,12 @@ set macro_tap_levels 3
 # Timing repair after the tree
 set hold_margin 5
 
+# Repair on the routed design
+# Setup aims a little past zero, since fill and the final extraction still cost a few picoseconds.
+set eco_setup_margin 5
+
 # Routing and fill
+set valid_group_adjustment 0.3
 set fill_cells [lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]
 set fill_cells [concat {*}$fill_cells]
 set extraction_rules $platform_dir/rcx_patterns.rules
