@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute final gds final-picture bumps check-domains picture scan-sim check-floorplan model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture bumps check-domains picture scan-sim check-floorplan model bench signoff-early FORCE
 all: final gds final-picture bumps
 
 # Stage keys
@@ -105,11 +105,18 @@ $(FLOW)/droute/$(TOP).odb: $(FLOW)/droute/inputs.key
 	$(call run_stage,droute,$(PNR) flow/droute.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/groute/$(TOP).odb))
 droute: $(FLOW)/droute/$(TOP).odb
 
+# Timing repair on the routed design
+$(FLOW)/eco/inputs.key: $(FLOW)/droute/$(TOP).odb flow/eco.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(FLOW)/eco/$(TOP).odb: $(FLOW)/eco/inputs.key
+	$(call run_stage,eco,$(PNR) flow/eco.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/droute/$(TOP).odb))
+eco: $(FLOW)/eco/$(TOP).odb
+
 # Fill, extracted timing, final database, DEF and netlist
-$(FLOW)/final/inputs.key: $(FLOW)/droute/$(TOP).odb flow/final.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+$(FLOW)/final/inputs.key: $(FLOW)/eco/$(TOP).odb flow/final.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
 	$(call stage_key,$^,$(PNR_VERSION))
 $(FLOW)/final/$(TOP).odb: $(FLOW)/final/inputs.key
-	$(call run_stage,final,$(PNR) flow/final.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/droute/$(TOP).odb))
+	$(call run_stage,final,$(PNR) flow/final.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/eco/$(TOP).odb))
 final: $(FLOW)/final/$(TOP).odb
 
 # GDS merged from the final DEF and the kit's cell layouts
