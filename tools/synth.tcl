@@ -30,7 +30,8 @@ read_sdc -read_dir /opt/signoff $root/constraints/granadilla_rab.sdc
 
 # Leaky twins count a quarter larger, so SLVT is taken only where a path needs it.
 set_layout_estimate -figures {leak_price 0.25}
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages $out_dir/stages
 
 # Netlist and reports
 write_verilog $out_dir/$top.synth.v
