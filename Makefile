@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture bumps check-domains picture scan-sim check-floorplan model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture bumps check-domains check-route picture scan-sim check-floorplan model bench signoff-early FORCE
 all: final gds final-picture bumps
 
 # Stage keys
@@ -152,6 +152,11 @@ check-floorplan: $(FLOW)/stitch/$(TOP).odb
 	env STAGE_DIR=$(abspath $(FLOW)/stitch) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(FLOW)/stitch/$(TOP).odb) \
 	    $(PNR) scripts/check_floorplan.tcl
 
+# Routed design held to the gate of continuous integration, clock-pin slew included
+check-route: $(FLOW)/final/$(TOP).odb
+	env STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) ROUTER_DRC=$(abspath $(FLOW)/eco/drc.rpt) TOP=$(TOP) \
+	    $(PNR) scripts/check_route.tcl
+
 # Constraints and taps before routing
 signoff-early: $(FLOW)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml --early $(FLOW)/place/$(TOP).def
@@ -180,5 +185,11 @@ bench:
 
 FORCE:
 
+# Equivalence of the netlists with the RTL
+include tools/equiv.mk
+
 # Continuous integration
 include ci.mk
+
+# Sign-off and the own checks of the final layout
+include signoff.mk

@@ -4,25 +4,32 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-floorplan
+.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
 
-ci: ci-bench ci-flow ci-early ci-floorplan
+ci: ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
 
-# Sources and testbench against the locked limits
+# Sources, testbench and coverage against the locked limits
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ci-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ci-bench
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-mutants
 
-# Layout at full size, as far as the flow goes
-ci-flow: place
+# Layout at full size through detailed routing and the repair on the routes
+ci-flow: final
 
 # Constraints and taps on the placed design
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place/$(TOP).def -j $(CI_CORES) --out $(CI_OUT)/ci-early
 
 ci-floorplan: check-floorplan
+
+# Unconstrained ends, unmatched constraints, macros, supplies, routes, router markers and slack, held
+# against the open items in signoff/pending
+ci-route: check-route
+
+# The final netlist proved equal to the RTL
+ci-equiv: equiv
 
 # Testbench at 64 and 80 contexts, outside the sign-off command's mutant runs
 bench-sizes:

@@ -66,14 +66,15 @@ proc tree_path {net} {
     return $path
 }
 
-# Macro clusters: the clock pins of a facing pair share one pin channel
+# Macro clusters: the clock pins of a facing pair share one pin channel, two pins to a tap
 set clusters {}
 foreach iterm $macro_pins {
     lassign [iterm_center $iterm] x y
     set placed 0
     for {set index 0} {$index < [llength $clusters]} {incr index} {
         lassign [lindex $clusters $index] cluster_x cluster_y members
-        if {abs($x - $cluster_x) < $macro_cluster_span && abs($y - $cluster_y) < $macro_cluster_span} {
+        if {abs($x - $cluster_x) < $macro_cluster_span && abs($y - $cluster_y) < $macro_cluster_span \
+                && [llength $members] < $macro_cluster_pins} {
             lset clusters $index [list $cluster_x $cluster_y [concat $members [list $iterm]]]
             set placed 1
             break
@@ -174,6 +175,7 @@ set_propagated_clock [all_clocks]
 # Shift paths are timed in this functional session with the shift enable left free, so that hold repair
 # covers the chains too. Sign-off times them in the shift mode.
 unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 
 # Macro clock report

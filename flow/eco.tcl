@@ -12,6 +12,9 @@ set always_on_boxes [list $ao_strip_box $ao_band_box]
 
 # Shift paths stay timed, as in the earlier stages
 unset_case_analysis [get_ports scan_enable]
+# Repair leaves the nets of a constant port as they are, so scan mode is freed too and its loads get
+# buffers like any other net's. It has no input delay, so no path from it is timed.
+unset_case_analysis [get_ports scan_mode]
 
 # Masters and places before the repair
 set before [dict create]

@@ -268,7 +268,8 @@ foreach domain {PD_AO PD_SW} {
         if {$domain eq "PD_SW"} {
             [$block findGroup PD_SW] addInst $root
         }
-        set subtree [odb::dbNet_create $block $name]
+        # The net needs a name of its own, since netlist readers refuse a cell and a net of one name.
+        set subtree [odb::dbNet_create $block ${name}_tree]
         [$root findITerm A] connect $enable_net
         [$root findITerm Y] connect $subtree
         foreach iterm $domain_sinks {

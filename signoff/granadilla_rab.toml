@@ -3,10 +3,14 @@ include = ["signoff/granadilla_rab.limits.toml", "signoff/granadilla_rab.bumps.t
 design = "design.json"
 patience = 3
 
+# The layout's build folder; -D flow=FOLDER judges another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/granadilla_rab.synth.v"
-def = "build/flow/final/granadilla_rab.def"
-gds = "build/flow/final/granadilla_rab.gds"
+synth = "$flow/synth/granadilla_rab.synth.v"
+def = "$flow/final/granadilla_rab.def"
+gds = "$flow/final/granadilla_rab.gds"
 
 # Modes
 [[mode]]

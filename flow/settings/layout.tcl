@@ -25,6 +25,9 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set macro_clock_lead 30
 set macro_clock_buffer BUFx6f_ASAP7_75t_L
 set macro_cluster_span 20.0
+# Every macro clock pin loads 25 fF. A tap with four valid-macro pins gave them 112 ps of slew at the
+# typical corner, against a limit of 60, so a tap drives two pins at most.
+set macro_cluster_pins 2
 set macro_tap_levels 3
 
 # Timing repair after the tree

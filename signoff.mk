@@ -1,0 +1,52 @@
+# Sign-off: the flow to GDS, the sign-off command, and the project's own checks on the final layout
+
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_CORES ?= 4
+OWN := build/own-checks
+FINAL_DB := $(FLOW)/final/$(TOP).odb
+FINAL_NETLIST := $(FLOW)/final/$(TOP).v
+
+.PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
+    check-e2 check-e3 check-final-domains
+
+# The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
+signoff: all
+	@mkdir -p $(OWN) $(dir $(SIGNOFF_OUT))
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -60 $(SIGNOFF_OUT).log; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-command: all
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+
+own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-final-domains check-route equiv
+
+# Scan shift through every chain of the final netlist
+check-final-scan: $(FINAL_DB)
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW)/stitch/$(TOP).chains
+
+# Control outputs known after each reset, four-state
+check-reset-x:
+	scripts/check_reset_x.sh rtl $(OWN)/reset_x
+
+# SLVT share of the final cells
+check-vt: $(FINAL_DB)
+	env CHECK_DB=$(abspath $(FINAL_DB)) $(PNR) scripts/check_vt_share.tcl
+
+# Utilization over the L, notch, pins, macros, chains and layers on the final database
+check-final-floorplan: $(FINAL_DB)
+	env STAGE_DIR=$(abspath $(OWN)) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(FINAL_DB)) \
+	    $(PNR) scripts/check_floorplan.tcl
+
+# E2: power cycle of the final netlist with the switched nets unknown while off
+check-e2: $(FINAL_DB)
+	scripts/run_e2.sh $(FINAL_NETLIST) $(OWN)/e2
+
+# E3: every net leaving the switched region passes a clamp
+check-e3: $(FINAL_DB)
+	env CHECK_DB=$(abspath $(FINAL_DB)) $(PNR) scripts/check_isolation.tcl
+
+# Clock and repair buffers in their domains
+check-final-domains: check-domains
