@@ -245,6 +245,13 @@ arrived, and the beats of one segment are never interleaved with other
 beats. The steering of a segment is decided at its first beat and holds to
 its last.
 
+Reassembled bursts, bypassed segments and configuration responses share the
+drain port in round robin, in that order. A source keeps the port from the
+first beat of a burst, segment or response to its beat with ``tlast``. When
+that beat is taken, the port passes to the next source in the order that has
+a beat waiting, so a waiting source waits for at most one burst of each other
+source.
+
 iSCSI PDU marking
 -----------------
 
