@@ -8,6 +8,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 PNR_CPUS ?= 7-14
 PNR := taskset -c $(PNR_CPUS) laypnr -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+export STAGE_HOOKS := $(CURDIR)/tools/hooks
+PNR_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 
 # Simulation, four-state
 SIM := poppy sim
