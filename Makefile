@@ -15,7 +15,7 @@ KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 
 # Inputs common to the layout stages
 KIT := flow/settings/kit.tcl
-LOAD := flow/load.tcl $(KIT) $(SDC)
+LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 

@@ -114,6 +114,8 @@ set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 
 # Power-manager handshake
+# The input delay of pm_sleep_req only gives the port an arrival for its bound to start from.
+set_input_delay {*}$pm_clock 0 [get_ports pm_sleep_req]
 # pm_sleep_req is asynchronous and enters a clk_pm synchronizer, so it is bounded rather than timed to a clock.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports pm_sleep_req]
 # The synchronizer's first stage resolves the request, so no hold check applies at its input.
@@ -130,9 +132,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_pm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_pm_n}]
 
 # Crossings between clk_pm and clk_core
-# Every crossing passes a synchronizer, so each direction is bounded by the handshake budget instead of timed.
+# Every crossing from clk_pm passes a clk_core synchronizer, so it is bounded by the handshake budget.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_pm] -to [get_clocks clk_core]
+# Every crossing from clk_core passes a clk_pm synchronizer, so it is bounded by the handshake budget.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pm]
-# The receiving synchronizer's first stage absorbs any hold violation on a crossing.
+# The clk_core synchronizer's first stage absorbs any hold violation on a crossing from clk_pm.
 set_false_path -hold -from [get_clocks clk_pm] -to [get_clocks clk_core]
+# The clk_pm synchronizer's first stage absorbs any hold violation on a crossing from clk_core.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pm]

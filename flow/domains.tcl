@@ -92,8 +92,12 @@ proc connect_supplies {switched_boxes} {
         if {!$inside} continue
         set power [$inst findITerm VDD]
         if {$power eq "NULL"} continue
+        # Cells held against repair are let go for the moment that their supply pin moves.
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $power disconnect
         $power connect $switched_net
+        $inst setDoNotTouch $kept
         incr count
     }
     puts "connect_supplies: $count instances on VDD_SW"

@@ -1,4 +1,4 @@
-# Timing repair on the routed design, by cell sizes and hold cells, with only the touched nets routed again
+# Timing repair on the routed design, with only the touched nets routed again
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
@@ -23,20 +23,20 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on extracted parasitics
-# Setup is mended by sizes and threshold flavours alone, so no new cell has to find a place between the
-# routes. Hold cells are few at this point and join their domain like every other repair cell.
+# New buffers and hold cells join their domain like every other repair cell.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_constraints_on_wires
 global_route -start_incremental
-repair_timing -setup -sequence {size vt_swap} -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 assign_new_cells
 move_always_on_out $switched_boxes $always_on_boxes
 
-# Legalization that moves only the new and resized cells
+# Legalization that moves only the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "ECO: [llength $changed] cells new or resized"
+puts "ECO: [llength $changed] cells new, resized or moved"
 
 # Wires of every net on a changed cell are taken out and routed again
 set nets [dict create]

@@ -14,6 +14,7 @@ check_placement -verbose
 
 # Extracted timing at both corners
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_constraints_on_wires
 stage_summary $stage_dir $l_core_area
 report_clock_skew -digits 1 > $stage_dir/skew.rpt
 report_clock_latency -digits 1 >> $stage_dir/skew.rpt

@@ -43,6 +43,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
 # Timing on the routes
 estimate_parasitics -global_routing
+read_constraints_on_wires
 stage_summary $stage_dir $l_core_area
 file rename -force $stage_dir/summary.rpt $stage_dir/summary_routed.rpt
 

@@ -189,8 +189,9 @@ dict for {chain flops} $chains {
 puts "stitched [dict size $chains] chains, $lockups lockup latches"
 
 # Scan port buffers
-# The scan ports were constant until now, so the port buffers of placement left them out. The scan-out
-# clamps are held against repair, and let go for the moment that their output net is split.
+# The scan ports were constant until now, so the port buffers of placement left them out. Setup repair
+# takes out buffers that gain nothing, so these are held. The scan-out clamps are held against repair,
+# and let go for the moment that their output net is split.
 set scan_ports [concat [get_ports scan_in*] [get_ports scan_out*]]
 foreach port $scan_ports {
     set name [get_full_name $port]
@@ -200,8 +201,9 @@ foreach port $scan_ports {
     if {$kept} {
         [$driver getInst] setDoNotTouch 0
     }
-    insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_port_buffer \
-        -buffer_name scan_${direction}_buffer_$chain -net_name scan_${direction}_$chain
+    set buffer [insert_buffer -net [get_nets -of_objects $port] -buffer_cell $scan_port_buffer \
+        -buffer_name scan_${direction}_buffer_$chain -net_name scan_${direction}_$chain]
+    set_dont_touch $buffer
     if {$kept} {
         [$driver getInst] setDoNotTouch 1
     }
@@ -279,6 +281,18 @@ foreach domain {PD_AO PD_SW} {
     }
 }
 puts "scan enable: [llength $tree_cells] old buffers and inverters removed"
+
+# Scan multiplexers
+# Repair may rebuild a scan multiplexer into the logic ahead of its flop, which leaves the chain whole but
+# no longer traceable by its cells, so the multiplexers are held from here on.
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match *__scan_mux [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "scan multiplexers held: $held"
 
 # Repair and legalization
 # The scan wires load each flop's output, so setup is repaired again where a hop lengthened a late path.
