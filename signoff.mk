@@ -2,6 +2,8 @@
 
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_CORES ?= 4
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 OWN := build/own-checks
 FINAL_DB := $(FLOW)/final/$(TOP).odb
 FINAL_NETLIST := $(FLOW)/final/$(TOP).v
@@ -13,13 +15,13 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 signoff: all
 	@mkdir -p $(OWN) $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -60 $(SIGNOFF_OUT).log; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 signoff-command: all
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-final-domains check-route equiv
 
