@@ -19,8 +19,8 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture bumps check-domains check-route picture scan-sim check-floorplan model bench signoff-early FORCE
-all: final gds final-picture bumps
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan model bench signoff-early FORCE
+all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
 # A stage reruns only when the key of its inputs changes: the key is a hash of their contents and of the
@@ -130,6 +130,12 @@ $(FLOW)/final/$(TOP).png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
 final-picture: $(FLOW)/final/$(TOP).png
+
+# Placement picture of the final layout: cells and macros without wires
+$(FLOW)/final/$(TOP)_cells.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_CELLS=1 PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) \
+	    openroad -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture_cells.log 2>&1
+final-cells-picture: $(FLOW)/final/$(TOP)_cells.png
 
 # Bump feed points for the IR analysis, from the final grid
 signoff/$(TOP).bumps.toml: $(FLOW)/final/$(TOP).odb scripts/bump_sources.tcl

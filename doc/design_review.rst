@@ -6,9 +6,8 @@ in writing it. They worked concrete cases through the plan and kept only
 faults that a case could show. Rows 1 to 17 come from the first review of
 the plan, and rows 18 to 22 from a second review of the plan as fixed. Each
 fix is in the Granadilla-RAB design plan or the Granadilla-RAB interface
-specification. The last column names the testbench run or the layout check
-that covers the case. Testbench runs are named by what they do until their
-plusargs are fixed, except the sustained workload (``+test=workload``).
+specification. The last column names the testbench run, by its plusargs, or
+the layout check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - The controller resets to off, acts on the request level and holds
        while the ``clk_pm`` side is not ready. ``pm_sleep_ack`` passes a
        synchronizer that ``rst_pm_n`` does not clear.
-     - each reset alone and both together at minimum length, asleep and
+     - ``+test=reset_core``, ``+test=reset_pm`` and ``+test=reset_both``:
+       each reset alone and both together at minimum length, asleep and
        awake, in mid-traffic, with an access in the first cycle after
    * - 2
      - A segment of context 5 is still in the pipeline when a start of
@@ -37,8 +37,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - A context command waits until no segment, scan or drain beat of the
        context is in flight, then scrubs, then enables.
-     - start and stop with segments, scans and drain beats of the same
-       context in flight
+     - ``+test=config``: start and stop with segments, scans and drain
+       beats of the same context in flight
    * - 3
      - At 80 contexts (512-byte ring, drain pointer 200) a 1,460-byte
        segment at 400 is cut at 712. The line of bytes 704 to 711 also
@@ -46,16 +46,17 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - The first and last kept lines of a segment are merged, and trimmed
        lanes are not written.
-     - segments overrunning the window at 80 contexts, front-trimmed
-       retransmissions
+     - ``+test=limits`` (a 512-byte ring at 16 contexts) and ``make
+       bench-sizes`` at 64 and 80 contexts: segments overrunning the
+       window, front-trimmed retransmissions
    * - 4
      - After power-up a short segment's merge reads a bank word that has
        not been written, and its unknown lanes reach ``drain_tdata`` with keep
        clear.
      - medium
      - Lanes with keep clear are zeroed before the clamp.
-     - gate-level power cycle with switched nets unknown while off, partial
-       beats after power-up
+     - E2 (``scripts/run_e2.sh``) on the final netlist, with switched nets
+       unknown while off, and ``+test=power``: partial beats after power-up
    * - 5
      - Shifting zeros through a reset synchronizer's flop resets the
        domain in mid-shift, the chain included, and ``pm_sleep_ack``
@@ -63,7 +64,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - medium
      - In ``scan_mode`` the reset synchronizers pass their input through and
        ``pm_sleep_ack`` is held low.
-     - scan shift simulation through each chain
+     - ``make scan-sim`` through each chain
    * - 6
      - At sleep only the drain packet in progress finishes, and up to
        64 KiB of in-order bytes are lost without a count. After power-up,
@@ -72,7 +73,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - Each context is drained to its head before isolation, the bytes
        above each head are counted, and segments of a disabled context take
        the bypass.
-     - power-down with buffered data, then traffic before any start
+     - ``+test=power``: power-down with buffered data, then traffic before
+       any start
    * - 7
      - One beat writes a bank in its fixed slot while a segment two beats
        behind needs a merge read of the same bank in that cycle, and one
@@ -82,7 +84,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - The merge bank is known one edge ahead. A collision holds the write
        pipeline one cycle, a read of a line in flight uses the forward path,
        and picks avoid write and merge banks.
-     - directed bank collisions, ``+test=workload`` with all holds counted
+     - ``+test=directed`` (bank collisions) and ``+test=workload`` with all
+       holds counted
    * - 8
      - A second in-order segment is looked up before the first one's head
        advance lands, misses the fast path and waits for a scan, past the
@@ -91,8 +94,9 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - The scanner alone writes the head, the in-order test uses the live
        head with forwarding, and no head write moves it back.
-     - back-to-back in-order latency, duplicates within three cycles,
-       scan-versus-write races
+     - ``+test=latency`` (back-to-back in-order latency) and
+       ``+test=directed`` (duplicates within three cycles,
+       scan-versus-write races)
    * - 9
      - A head update through the table (read multiplexer, mask, parity,
        64-bit find-first-zero, select, write-back) takes about 1,180 ps at
@@ -100,7 +104,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - The head and lap under update sit in the scanner's register. The
        table is written a cycle later and forwarded to its readers.
-     - placed timing of the scanner loop at the slow corner
+     - timing of the scanner loop at the slow corner, placed (R02) and
+       signed off (R09)
    * - 10
      - When ``drain_tready`` drops, six beats between the pick and the port
        have nowhere to go. Their lines can be overwritten once the drain
@@ -110,8 +115,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - ``drain_tready`` is registered, a drain buffer deeper than the
        pipeline takes each pick by credit, and the window uses the drain
        pointer of completed reads.
-     - random and long drain backpressure in ``+test=workload`` and in
-       directed runs
+     - ``+test=workload`` and ``+test=directed``: random and long drain
+       backpressure
    * - 11
      - The window test used the largest ring. A context with a small ring
        accepts bytes one window ahead, which land on undrained bytes in a
@@ -119,7 +124,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - Bytes are accepted within the context's ring size of the drain
        pointer, and laps count in that size.
-     - smallest ring with segments outside the window
+     - ``+test=limits``: smallest ring with segments outside the window
    * - 12
      - With a 64-byte ring the head can move a whole lap between a row read
        and its update, and stale bits of the same parity move it a lap too
@@ -127,7 +132,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - The smallest ring is 256 bytes. A row update carries the head's row
        and lap from its read and is dropped if they changed.
-     - smallest ring under streaming traffic
+     - ``+test=limits``: smallest ring under streaming traffic
    * - 13
      - With header and data digests enabled each PDU is 8 bytes longer than
        the tracker computes, and all later marks of the connection are
@@ -135,14 +140,16 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - Digest enables for each context, and the PDU length rule of the
        interface specification.
-     - PDU marking with digests on and off and headers split across beats
+     - ``+test=directed``: PDU marking with digests on and off and headers
+       split across beats
    * - 14
      - A chain stitched after synthesis ends on a switched flop that drives
        a ``scan_out`` port directly, unclamped.
      - medium
      - Switched chains leave ``u_switched`` through clamps that
        ``scan_mode`` holds open, and the scan ports are in the RTL.
-     - unclamped-net check on the routed database, scan shift simulation
+     - E3 (``scripts/check_isolation.tcl``) on the routed database, and
+       ``make scan-sim``
    * - 15
      - The drain address from the pick to the far bank pair (multiplexer,
        190 ps of wire, macro setup, clock tap) needs about 880 ps, and the
@@ -150,7 +157,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - medium
      - A drain address register beside each bank group, entered in the
        latency table, with the tap cost counted.
-     - placed timing at the slow corner
+     - sign-off timing at the slow corner (R09)
    * - 16
      - A grid fed at one point for each bump reached 2.7% at 1.6 W/mm², and
        the banks alone are denser than that, before the switched logic adds
@@ -159,7 +166,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - Bumps are modelled as pads with feed points across them, ``VDD_SW``
        gets most of M8 and M9, the switched clock is gated, and the limit
        is 2.4% at the workload's power.
-     - static IR drop on ``VDD`` and ``VDD_SW`` at the workload's power
+     - sign-off static IR drop on ``VDD`` and ``VDD_SW`` at the workload's
+       power (R09)
    * - 17
      - The upper arm is 170 um wide, not 114. With banks along its north
        edge only a 28 um band was left, too small for the 64-context table
@@ -167,7 +175,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - medium
      - Three bank groups, the central logic around the bend, macros upright
        only, and the bend zone budgeted at the first floorplan.
-     - first placement, floorplan check of utilization and macro
+     - ``make check-floorplan``: utilization over the L and macro
        orientation
    * - 18
      - A write reaches the head's row while a scan moves the head. The write
@@ -177,8 +185,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - A row read is queued whenever a valid write lands in the head's
        current row and whenever the head enters a new row, and issued after
        the valid write.
-     - scan-versus-write races at each cycle offset, random traffic checked
-       for a head stopped before a written byte
+     - ``+test=directed`` (scan-versus-write races at each cycle offset)
+       and ``+test=random`` (a head stopped before a written byte)
    * - 19
      - A segment right after a start packet arrives during the scrub, finds
        the context not yet enabled and takes the bypass. Its bytes do not
@@ -186,7 +194,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - Ingress is held from the start packet until the enable is in force,
        as the interface specification states.
-     - start packet followed at once by segments of the same context
+     - ``+test=config``: start packet followed at once by segments of the
+       same context
    * - 20
      - A drain pick commits a bank two edges before the read, but a merge
        read's bank is known only one edge ahead, so the two can meet on one
@@ -194,7 +203,8 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - high
      - The merge read waits, holding only its stage and the younger beats,
        and later picks treat that bank as taken.
-     - directed merge-read and drain-read collisions, ``+test=workload``
+     - ``+test=directed`` (merge-read and drain-read collisions) and
+       ``+test=workload``
    * - 21
      - While awake, ``rst_core_n`` alone puts the controller in its isolated
        reset state, and ``pm_sleep_ack`` rises with no request.
@@ -202,8 +212,9 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - The acknowledge state is held while ``clk_core`` is in reset and until
        the controller's state matches the request level, as the interface
        specification's Resets section states.
-     - ``rst_core_n`` alone in each phase of the handshake, checking that
-       ``pm_sleep_ack`` moves only as the handshake says
+     - ``+test=reset_core``: ``rst_core_n`` alone in each phase of the
+       handshake, checking that ``pm_sleep_ack`` moves only as the
+       handshake says
    * - 22
      - A sleep request follows in-order writes whose scan has not yet moved
        the head. The drain sees nothing to send, the block sleeps, and the
@@ -211,7 +222,7 @@ plusargs are fixed, except the sustained workload (``+test=workload``).
      - medium
      - Quiesce also requires the scan queue and the scan pipeline to be
        empty.
-     - sleep request in each cycle after in-order writes, checking that
-       those bytes leave before ``pm_sleep_ack`` rises
+     - ``+test=power``: sleep request in each cycle after in-order writes,
+       checking that those bytes leave before ``pm_sleep_ack`` rises
 
 No requirement was relaxed to close a finding.
