@@ -69,3 +69,26 @@ reason = "unused code of a fully decoded state enumeration"
 module = "rab_reset_sync"
 text = ["scan_mode ? rst_in_n"]
 reason = "scan_mode is low in functional runs; the scan shift simulation exercises the bypass"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_sleep_req"]
+to = ["u_pm_if.u_request_sync.stage"]
+reason = "the power manager's request is asynchronous and enters a two-stage clk_pm synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pm_if.u_request_sync.q", "u_pm_if.refill[2]", "u_power_ctrl.ack_state", "u_power_ctrl.on_state"]
+reason = "handshake levels between clk_pm and clk_core, each held until the other side answers and taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pm_n"]
+to = ["u_pm_if.ack_q"]
+reason = "the clk_pm reset synchronizer's output, asserted at once by rst_pm_n, only stops the acknowledge register's enable, so the register holds its value and never samples a changing input; its release is synchronous"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pm_n"]
+reason = "each reset port is asserted asynchronously into two-flop reset synchronizers and released on the second clock edge; counters and queues take the synchronized reset synchronously, so its assertion can reach their data inputs at any time, but the reset is held for at least its specified minimum length, so those flops settle at their reset values well before the synchronous release"
