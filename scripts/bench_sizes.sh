@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 sizes="${SIZES:-64 80}"
-tests="${TESTS:-workload latency random power reset_core reset_both config limits directed stream}"
+tests="${TESTS:-workload latency random power reset_core reset_pm reset_both config limits directed stream}"
 out="${OUT:-build/bench-sizes}"
 models="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 rtl="rtl/rab_pkg.sv $(ls rtl/*.sv | grep -v rtl/rab_pkg.sv) $(ls rtl/macros/*.sv)"
