@@ -12,12 +12,14 @@ set pitch 50.0
 set pad 16.0
 set points_per_strap 4
 
-# Sites on a 25 um lattice through the middle of the always-on strip and band. Even columns and rows carry
-# VDD_SW, odd ones VSS, and the mixed sites carry VDD where they lie over the always-on region, so every
-# rail repeats at 50 um.
-set origin_x [expr {($ao_strip_x0 + $notch_core_x) / 2.0}]
-set origin_y [expr {($core_y0 + $ao_band_y1) / 2.0}]
+# Sites on a 25 um lattice, with an odd column through the middle of the always-on strip and an even row
+# through the band. Sites of an odd column and an odd row carry VSS, mixed ones VDD over the always-on
+# region, and even ones VDD_SW over the switched region and VSS over the always-on one. Every rail so
+# repeats at 50 um in its regions, the strip and the band get VSS bumps of their own, and the switched
+# columns nearest the strip lie 25 um from it.
 set step [expr {$pitch / 2.0}]
+set origin_x [expr {($ao_strip_x0 + $notch_core_x) / 2.0 - $step}]
+set origin_y [expr {($core_y0 + $ao_band_y1) / 2.0}]
 
 proc inside {x y boxes} {
     foreach box $boxes {
@@ -91,7 +93,7 @@ for {set column [expr {-int(($origin_x - $core_x0) / $step)}]} {$origin_x + $col
         set odd_column [expr {$column % 2 != 0}]
         set odd_row [expr {$row % 2 != 0}]
         if {!$odd_column && !$odd_row} {
-            set rail VDD_SW
+            set rail [expr {[inside $x $y $switched_boxes] ? "VDD_SW" : "VSS"}]
         } elseif {$odd_column && $odd_row} {
             set rail VSS
         } else {

@@ -450,6 +450,10 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
+# Port budgets count from the register whose clock arrival lies nearest the mean, which the SDC chooses as
+# it is read. It is read again on the extracted wires, so that the choice is the one sign-off makes.
+read_sdc $sdc_file
+
 # Unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
