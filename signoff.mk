@@ -43,9 +43,15 @@ check-final-floorplan: $(FINAL_DB)
 	env STAGE_DIR=$(abspath $(OWN)) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(FINAL_DB)) \
 	    $(PNR) scripts/check_floorplan.tcl
 
-# E2: power cycle of the final netlist with the switched nets unknown while off
-check-e2: $(FINAL_DB)
-	scripts/run_e2.sh $(FINAL_NETLIST) $(OWN)/e2
+# Switched cells of the final database, counted by PD_SW membership and by supply pin
+SWITCHED_CELLS := $(OWN)/switched_cells.txt
+$(SWITCHED_CELLS): $(FINAL_DB) scripts/switched_cells.tcl
+	@mkdir -p $(@D)
+	env CHECK_DB=$(abspath $(FINAL_DB)) SWITCHED_CELLS=$(abspath $@) $(PNR) scripts/switched_cells.tcl
+
+# E2: power cycle of the final netlist with the nets of every switched cell unknown while off
+check-e2: $(SWITCHED_CELLS)
+	scripts/run_e2.sh $(FINAL_NETLIST) $(SWITCHED_CELLS) $(OWN)/e2
 
 # E3: every net leaving the switched region passes a clamp
 check-e3: $(FINAL_DB)
@@ -54,11 +60,11 @@ check-e3: $(FINAL_DB)
 # E2 and E3 on deliberate bad inputs: each must fail
 # The output valid clamp is made an OR for E2, so it passes the switched side's unknown value while
 # asleep, and removed for E3. Each target passes only when its check fails and says why.
-check-e2-fault: $(FINAL_DB)
+check-e2-fault: $(SWITCHED_CELLS)
 	@mkdir -p $(OWN)/e2_fault
 	python3 tests/faults/make_and_to_or.py --instance '\u_iso_out_valid.u_and[0]' \
 	    $(FINAL_NETLIST) $(OWN)/e2_fault/$(TOP).v
-	@if scripts/run_e2.sh $(OWN)/e2_fault/$(TOP).v $(OWN)/e2_fault/run > $(OWN)/e2_fault/e2.log 2>&1; then \
+	@if scripts/run_e2.sh $(OWN)/e2_fault/$(TOP).v $(SWITCHED_CELLS) $(OWN)/e2_fault/run > $(OWN)/e2_fault/e2.log 2>&1; then \
 	    echo "E2 FAULT FAIL: E2 passed a netlist whose output valid clamp is an OR"; exit 1; fi
 	@grep -m3 "^E2 FAIL" $(OWN)/e2_fault/e2.log || { echo "E2 FAULT FAIL: E2 failed without a verdict line"; exit 1; }
 	@echo "E2 FAULT PASS: E2 fails on the OR clamp"

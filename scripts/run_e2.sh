@@ -1,23 +1,29 @@
 #!/usr/bin/env bash
-# Gate-level power cycle (E2) on a netlist: scripts/run_e2.sh [NETLIST] [RUN_FOLDER]
+# Gate-level power cycle (E2) on a netlist: scripts/run_e2.sh NETLIST SWITCHED_CELLS [RUN_FOLDER]
+# SWITCHED_CELLS is the list that scripts/switched_cells.tcl writes from the layout database of NETLIST.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=$(realpath "${1:-$root/build/flow/synth/granadilla_rab.synth.v}")
-run=$(realpath -m "${2:-$root/build/own-checks/e2/$(basename "$netlist" .v)}")
+if [[ $# -lt 2 ]]; then
+    echo "E2 FAIL: usage: $0 NETLIST SWITCHED_CELLS [RUN_FOLDER]"
+    exit 1
+fi
+netlist=$(realpath -m "$1")
+switched_cells=$(realpath -m "$2")
+run=$(realpath -m "${3:-$root/build/own-checks/e2/$(basename "$netlist" .v)}")
 cell_models=(${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 physical_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/empty.v
 macro_models=("$root"/rtl/macros/*.sv)
 
-for file in "$netlist" "${cell_models[@]}" "$physical_models" "${macro_models[@]}"; do
+for file in "$netlist" "$switched_cells" "${cell_models[@]}" "$physical_models" "${macro_models[@]}"; do
     [[ -f $file ]] || { echo "E2 FAIL: missing $file"; exit 1; }
 done
 mkdir -p "$run"
 
-# Force list, always-on flops and flavour aliases from the netlist
-python3 "$root/tests/e2/netlist_lists.py" --netlist "$netlist" --scope tb.dut \
+# Force list, always-on flops and flavour aliases from the netlist and the database's switched cells
+python3 "$root/tests/e2/netlist_lists.py" --netlist "$netlist" --scope tb.dut --switched-cells "$switched_cells" \
     --models "${cell_models[@]}" "$physical_models" --macro-models "${macro_models[@]}" --out "$run" \
-    | tee "$run/lists.log"
+    2>&1 | tee "$run/lists.log" || { echo "E2 FAIL: switched cells or netlist lists"; exit 1; }
 
 # Build
 # The kit's dff.v is left out, because it redefines the sequential cells of the SEQ model without their notifier.

@@ -69,8 +69,38 @@ def identifier(name):
     return "\\" + name + " "
 
 
-def base_name(net):
-    return net.split("[")[0] if not net.startswith("\\") else net
+def fail(message):
+    sys.exit(f"netlist_lists: {message}")
+
+
+def read_switched_cells(path):
+    counts = {}
+    names = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "count" and fields[2].isdigit():
+            counts[fields[1]] = int(fields[2])
+        elif len(fields) == 1:
+            names.append(fields[0].replace("\\", ""))
+        elif fields:
+            fail(f"unparsed line in {path}: {line}")
+    return counts, names
+
+
+# The database counts the switched cells twice, by PD_SW membership and by supply pin, and the list must
+# match both. A list cut short, or written from another database, fails here.
+def check_switched_list(counts, names, path):
+    if "group" not in counts or "supply" not in counts:
+        fail(f"{path} lacks the database's counts")
+    if not names:
+        fail(f"{path} lists no switched cells")
+    if len(set(names)) != len(names):
+        fail(f"{path} lists {len(names) - len(set(names))} cells twice")
+    if counts["group"] != counts["supply"]:
+        fail(f"the database counts {counts['group']} cells in PD_SW and {counts['supply']} on VDD_SW")
+    if len(names) != counts["group"]:
+        fail(f"{path} lists {len(names)} switched cells, the database counts {counts['group']} in PD_SW "
+             f"and {counts['supply']} on VDD_SW")
 
 
 def main():
@@ -80,6 +110,7 @@ def main():
     parser.add_argument("--scope", default="tb.dut")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--macro-models", nargs="+", required=True)
+    parser.add_argument("--switched-cells", required=True, help="list written by scripts/switched_cells.tcl")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -116,56 +147,62 @@ def main():
         order, directions = ports.get(master, ports.get(aliases.get(master), ([], {})))
         return [port for port in order if directions.get(port) == "output"]
 
-    # Switched cells: the hierarchy u_switched, or names under it in a flat netlist
+    # Switched cells: the list drawn from the layout database, held to both of its counts
+    counts, listed = read_switched_cells(arguments.switched_cells)
+    check_switched_list(counts, listed, arguments.switched_cells)
+    listed = set(listed)
     switched = []
     always_on = []
-    switched_inputs = set()
-    switched_outputs = set()
-    switched_assigns = []
-    boundary = []
+    unlisted = []
     for master, instance, connections in modules[arguments.top][0]:
         name = instance.lstrip("\\")
-        if name == SWITCHED and master in modules:
-            scope = f"{arguments.scope}.{SWITCHED}"
-            instances, switched_inputs, switched_outputs, assigns = modules[master]
-            switched += [(scope, *cell) for cell in instances]
-            switched_assigns = [(scope, target) for target in assigns]
-            boundary = [f"{arguments.scope}.{identifier(net)}" for pin, expression in connections.items()
-                        if pin in switched_outputs for net in split_nets(expression)]
-        elif name.startswith((SWITCHED + "/", SWITCHED + ".")):
+        if name in listed:
             switched.append((arguments.scope, master, instance, connections))
         else:
             always_on.append((arguments.scope, master, instance, connections))
-    if not switched:
-        sys.exit("netlist_lists: no switched cells found")
+            if name.startswith(SWITCHED + "/"):
+                unlisted.append(name)
+    found = {instance.lstrip("\\") for _, _, instance, _ in switched}
+    missing = sorted(listed - found)
+    if missing:
+        fail(f"{len(missing)} listed switched cells are not in the netlist, such as {missing[0]}")
+    if unlisted:
+        fail(f"{len(unlisted)} cells named under {SWITCHED} are not on the switched list, such as {unlisted[0]}")
+    if len(switched) != counts["group"]:
+        fail(f"{len(switched)} switched cells found in the netlist, the database counts {counts['group']}")
+    outside = sum(1 for _, _, instance, _ in switched if not instance.lstrip("\\").startswith(SWITCHED + "/"))
 
     # Nets driven in the switched domain, its state cells and its macros
     forced = []
     seen = set()
-    probe = list(boundary)
+    probe = []
     state = []
     memories = []
-    driven = [(scope, net) for scope, target in switched_assigns for net in split_nets(target)]
+    driven = []
+    driven_outside = set()
     for scope, master, instance, connections in switched:
         if PHYSICAL_CELLS.match(master):
             continue
-        driven += [(scope, net) for pin in outputs_of(master) for net in split_nets(connections.get(pin, ""))]
+        outputs = [(scope, net) for pin in outputs_of(master) for net in split_nets(connections.get(pin, ""))]
+        driven += outputs
+        if not instance.lstrip("\\").startswith(SWITCHED + "/"):
+            driven_outside.update(outputs)
         path = f"{scope}.{identifier(instance)}"
         if master in MACROS:
             memories.append((path, *MACROS[master]))
         elif STATE_CELLS.match(master):
             state.append(f"{path}.kit_cell" if master in aliases else path)
-    # The probe takes every net that leaves the domain (output ports and the top's nets on them, or nets with
-    # loads on always-on cells in a flat netlist) and every 500th of the others
+    # The probe takes every net with a load on an always-on cell, every net driven by a switched cell named
+    # outside u_switched, and every 500th of the others
     always_on_loads = {(scope, net) for scope, master, _, connections in always_on
                        for pin, expression in connections.items() if pin not in outputs_of(master)
                        for net in split_nets(expression)}
     for scope, net in driven:
-        if base_name(net) in switched_inputs or (scope, net) in seen:
+        if (scope, net) in seen:
             continue
         seen.add((scope, net))
         forced.append(f"{scope}.{identifier(net)}")
-        if base_name(net) in switched_outputs or (scope, net) in always_on_loads or len(forced) % 500 == 0:
+        if (scope, net) in always_on_loads or (scope, net) in driven_outside or len(forced) % 500 == 0:
             probe.append(forced[-1])
 
     lines = [f"// Generated from {arguments.netlist}", "task power_loss;", "  begin"]
@@ -191,6 +228,8 @@ def main():
     (out / "ao_flops.vh").write_text("\n".join(lines) + "\n")
     (out / "ao_flops.txt").write_text("\n".join(flops) + "\n")
 
+    print(f"netlist_lists: {len(switched)} switched cells ({counts['group']} in PD_SW and {counts['supply']} on VDD_SW "
+          f"in the database, {outside} of them named outside {SWITCHED})")
     print(f"netlist_lists: {len(forced)} switched nets ({len(probe)} probed), {len(state)} switched state cells, "
           f"{len(memories)} macros, {len(flops)} always-on flop outputs, {len(aliases)} cell aliases")
 
