@@ -9,7 +9,7 @@ FINAL_DB := $(FLOW)/final/$(TOP).odb
 FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
-    check-e2 check-e3 check-final-domains check-e2-fault check-e3-fault
+    check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -23,8 +23,8 @@ signoff: all
 signoff-command: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
-own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault check-e3-fault \
-    check-final-domains check-route equiv
+own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
+    check-e2-cells-fault check-e3-fault check-final-domains check-route equiv
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -68,6 +68,30 @@ check-e2-fault: $(SWITCHED_CELLS)
 	    echo "E2 FAULT FAIL: E2 passed a netlist whose output valid clamp is an OR"; exit 1; fi
 	@grep -m3 "^E2 FAIL" $(OWN)/e2_fault/e2.log || { echo "E2 FAULT FAIL: E2 failed without a verdict line"; exit 1; }
 	@echo "E2 FAULT PASS: E2 fails on the OR clamp"
+
+# E2's switched cells on two bad inputs, both leaving out macro clock tap 0, a switched cell named outside
+# u_switched: a list without it must fail E2, and a database where it has left PD_SW but stays on VDD_SW
+# must fail the list.
+E2_CELLS_FAULT := $(OWN)/e2_cells_fault
+check-e2-cells-fault: $(SWITCHED_CELLS)
+	@mkdir -p $(E2_CELLS_FAULT)
+	grep -v -x macro_clock_tap_0 $(SWITCHED_CELLS) > $(E2_CELLS_FAULT)/switched_cells.txt
+	@test $$(( $$(wc -l < $(SWITCHED_CELLS)) - $$(wc -l < $(E2_CELLS_FAULT)/switched_cells.txt) )) -eq 1 \
+	    || { echo "E2 CELLS FAULT FAIL: macro_clock_tap_0 is not on the switched list"; exit 1; }
+	@if scripts/run_e2.sh $(FINAL_NETLIST) $(E2_CELLS_FAULT)/switched_cells.txt $(E2_CELLS_FAULT)/run \
+	    > $(E2_CELLS_FAULT)/e2.log 2>&1; then \
+	    echo "E2 CELLS FAULT FAIL: E2 passed a list without macro_clock_tap_0"; exit 1; fi
+	@grep -m1 "the database counts" $(E2_CELLS_FAULT)/e2.log && grep -m1 "^E2 FAIL" $(E2_CELLS_FAULT)/e2.log \
+	    || { echo "E2 CELLS FAULT FAIL: E2 failed without naming the count"; exit 1; }
+	env SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(abspath $(E2_CELLS_FAULT)/$(TOP).odb) \
+	    $(PNR) tests/faults/make_ungrouped_cell.tcl > $(E2_CELLS_FAULT)/make.log 2>&1
+	@if env CHECK_DB=$(abspath $(E2_CELLS_FAULT)/$(TOP).odb) SWITCHED_CELLS=$(abspath $(E2_CELLS_FAULT)/ungrouped.txt) \
+	    $(PNR) scripts/switched_cells.tcl > $(E2_CELLS_FAULT)/list.log 2>&1; then \
+	    echo "E2 CELLS FAULT FAIL: the list was written from a database with a switched cell outside PD_SW"; exit 1; fi
+	@test ! -e $(E2_CELLS_FAULT)/ungrouped.txt || { echo "E2 CELLS FAULT FAIL: a failed list was left behind"; exit 1; }
+	@grep -A1 -m1 "^switched cells:" $(E2_CELLS_FAULT)/list.log && grep -m1 "SWITCHED CELLS FAIL" $(E2_CELLS_FAULT)/list.log \
+	    || { echo "E2 CELLS FAULT FAIL: the list failed without a verdict line"; exit 1; }
+	@echo "E2 CELLS FAULT PASS: E2 fails on the short list, and the list on the cell outside PD_SW"
 
 check-e3-fault: $(FINAL_DB)
 	@mkdir -p $(OWN)/e3_fault
