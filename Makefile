@@ -143,7 +143,7 @@ signoff/$(TOP).bumps.toml: $(FLOW)/final/$(TOP).odb scripts/bump_sources.tcl
 	    $(PNR) scripts/bump_sources.tcl > $(FLOW)/final/bumps.log 2>&1 || { tail -20 $(FLOW)/final/bumps.log; exit 1; }
 bumps: signoff/$(TOP).bumps.toml
 
-# Clock and repair buffers held to their power domains
+# Clock and repair buffers held to their power domains, and every cell to the rails of its supply
 check-domains: $(FLOW)/final/$(TOP).odb
 	env STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) TOP=$(TOP) $(PNR) scripts/check_domains.tcl
 

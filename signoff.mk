@@ -9,7 +9,7 @@ FINAL_DB := $(FLOW)/final/$(TOP).odb
 FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
-    check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault
+    check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault check-domains-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -24,7 +24,7 @@ signoff-command: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
-    check-e2-cells-fault check-e3-fault check-final-domains check-route equiv
+    check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-route equiv
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -103,5 +103,18 @@ check-e3-fault: $(FINAL_DB)
 	@grep -m3 "FAIL" $(OWN)/e3_fault/e3.log || { echo "E3 FAULT FAIL: E3 failed without a verdict line"; exit 1; }
 	@echo "E3 FAULT PASS: E3 fails on the missing clamp"
 
-# Clock and repair buffers in their domains
+# Clock and repair buffers in their domains, and every cell on the rails of its supply
 check-final-domains: check-domains
+
+# Domains check on a clamp moved onto a switched row: it must fail on the clamp's rail
+check-domains-fault: $(FINAL_DB)
+	@mkdir -p $(OWN)/domains_fault
+	env SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(abspath $(OWN)/domains_fault/$(TOP).odb) \
+	    $(PNR) tests/faults/make_clamp_inside.tcl > $(OWN)/domains_fault/make.log 2>&1
+	@if env STAGE_INPUT_DB=$(abspath $(OWN)/domains_fault/$(TOP).odb) TOP=$(TOP) $(PNR) scripts/check_domains.tcl \
+	    > $(OWN)/domains_fault/domains.log 2>&1; then \
+	    echo "DOMAINS FAULT FAIL: the domains check passed a clamp on a switched row"; exit 1; fi
+	@grep -m1 "clamp cell u_iso_out_valid.* on rails {VDD_SW}" $(OWN)/domains_fault/domains.log \
+	    && grep -m1 "^FAIL domains" $(OWN)/domains_fault/domains.log \
+	    || { echo "DOMAINS FAULT FAIL: the domains check failed without naming the clamp's rail"; exit 1; }
+	@echo "DOMAINS FAULT PASS: the domains check fails on the clamp on a switched row"

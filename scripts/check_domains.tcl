@@ -1,4 +1,5 @@
-# Holds every clock and repair buffer to its power domain: region, fence group and supply
+# Holds every clock and repair buffer to its power domain (region, fence group and supply), and every
+# cell's supply pins to its domain and to the rails under them
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/settings/kit.tcl
@@ -179,13 +180,104 @@ foreach inst [$block getInsts] {
     }
 }
 
+# M1 rails of the three supplies, by their centre line
+set rails [dict create]
+foreach supply {VDD VDD_SW VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+        puts "FAIL domains: no supply net $supply"
+        exit 1
+    }
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M1"} continue
+            dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax] $supply]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "FAIL domains: no M1 rail of $supply"
+        exit 1
+    }
+}
+
+# Supply nets of the rails that a pin lies on
+proc rails_under {iterm} {
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $::rails $y]} {
+        return {}
+    }
+    set nets {}
+    foreach rail [dict get $::rails $y] {
+        lassign $rail x0 x1 supply
+        if {$x0 < [$box xMax] && [$box xMin] < $x1} {
+            lappend nets $supply
+        }
+    }
+    lsort -unique $nets
+}
+
+# Supply pins and rails of every cell in the rows
+# Clamps and every other cell outside PD_SW must have their power pin on VDD and sit on a VDD rail, the cells
+# of PD_SW on VDD_SW. Taps and fill need only match the rails under them.
+foreach kind {clamp always-on switched physical} {
+    set checked($kind) 0
+}
+set wrong_pin 0
+set wrong_rail 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || ![$inst isPlaced]} continue
+    set power [$inst findITerm VDD]
+    set ground [$inst findITerm VSS]
+    if {$power eq "NULL" || $ground eq "NULL"} continue
+    set name [$inst getName]
+    set power_net [expr {[$power getNet] eq "NULL" ? "none" : [[$power getNet] getName]}]
+    set ground_net [expr {[$ground getNet] eq "NULL" ? "none" : [[$ground getNet] getName]}]
+    if {[regexp {^u_iso_[A-Za-z0-9_]+[./]u_and(\\?\[[0-9]+\\?\]|_[0-9]+_)?$} $name]} {
+        set kind clamp
+    } elseif {$type in {CORE_WELLTAP CORE_SPACER}} {
+        set kind physical
+    } elseif {[domain_of $inst] eq "PD_SW"} {
+        set kind switched
+    } else {
+        set kind "always-on"
+    }
+    incr checked($kind)
+    set expected [dict get {clamp VDD always-on VDD switched VDD_SW physical ""} $kind]
+    if {$kind eq "clamp" && [domain_of $inst] eq "PD_SW"} {
+        incr wrong_pin
+        lappend faults "clamp $name in PD_SW"
+    }
+    if {$expected ne "" && ($power_net ne $expected || $ground_net ne "VSS")} {
+        incr wrong_pin
+        lappend faults "$kind cell $name has its supply pins on $power_net and $ground_net"
+    }
+    set power_rails [rails_under $power]
+    set ground_rails [rails_under $ground]
+    if {$power_rails ne $power_net || $ground_rails ne "VSS"} {
+        incr wrong_rail
+        lappend faults "$kind cell $name has its power pin ($power_net) on rails {$power_rails} and its ground pin on\
+            {$ground_rails}"
+    }
+}
+if {$checked(clamp) == 0} {
+    puts "FAIL domains: no clamp cells (u_iso_*.u_and) in the database"
+    exit 1
+}
+
 puts "checked $clock_count clock buffers and $other_count other buffers and inverters"
 puts "wrong domain $wrong_domain, wrong region $wrong_region, wrong supply $wrong_supply"
+puts "checked the supply pins and rails of $checked(clamp) clamps, $checked(always-on) other always-on cells,\
+    $checked(switched) switched cells and $checked(physical) taps and fill"
+puts "wrong supply pin $wrong_pin, wrong rail $wrong_rail"
 foreach fault [lrange $faults 0 19] {
     puts "  $fault"
 }
 if {[llength $faults]} {
-    puts "FAIL domains: [llength $faults] faults of buffers in the wrong region, domain or supply"
+    puts "FAIL domains: [llength $faults] faults of cells in the wrong region, domain, supply or rail"
     exit 1
 }
 puts "PASS domains"
