@@ -269,15 +269,19 @@ whether its run was made for this review or read from an earlier one.
        forced, and the latches go unknown through their inputs. Note that
        95 cells of the PD_SW group in the R12c layout carry names outside
        ``u_switched`` (16 macro clock taps, 16 scan input buffers, the
-       switched scan enable buffer and 62 repair buffers), and E2 leaves
-       their outputs driven while asleep. E2 does not model these cells as
-       off, so its lists should take the switched cells from the PD_SW
-       group rather than from names.
+       switched scan enable buffer and 62 repair buffers), and E2 left
+       their outputs driven while asleep. E2 now takes its switched cells
+       from the PD_SW group of the final database, and fails unless the
+       list matches the count of cells on ``VDD_SW``.
      - E2 on the R10 netlist with a probe of the 1,752 gate latches, made
        for this review: all unknown from the first cycle asleep until the
        supply returns (cycle 247), all known one cycle later while the
        domain's clock is still stopped, and the same at start-up from an
-       unknown state. Settled for the latches. The PD_SW names are open.
+       unknown state. Settled for the latches. The PD_SW cells are settled
+       by ``make check-e2`` and ``make check-e2-cells-fault`` on R13's
+       layout: E2 forces the nets of all 93,950 switched cells (94 of them
+       named outside ``u_switched``, 93,926 nets against 93,832 by name)
+       and passes, and it fails on a list without macro clock tap 0.
    * - 26
      - The requirement's load is 1.25 times the workload. The lock takes the
        workload's power at SS (243.9 mW in R09), and the analysis draws
@@ -317,15 +321,20 @@ whether its run was made for this review or read from an earlier one.
        inverters only, and E3 checks where the clamps are placed, not their
        supply.
      - low
-     - No change to the layout. The supply check below should be folded
-       into ``make check-domains``, so that each cell's rails are held to
-       its supply pins.
+     - No change to the layout. The supply check is folded into ``make
+       check-domains``, which holds each cell's supply pins to its domain
+       and to the M1 rails under them.
      - ``scripts/check_domains.tcl`` on the R12c layout passes (535 clock
        buffers, 48,156 other buffers and inverters, none in the wrong
        domain, region or supply), and E3 passes with 416 clamps, both run
        for this review. The supply check of row 27 finds all 416 clamps on
        ``VDD`` and ``VSS`` pins and rails, and no always-on cell on a
-       ``VDD_SW`` rail. A clamp moved onto a switched row fails it. Settled.
+       ``VDD_SW`` rail. A clamp moved onto a switched row fails it. Settled
+       by ``make check-domains`` and ``make check-domains-fault`` on R13's
+       layout: 416 clamps and 18,589 other always-on cells on ``VDD`` and
+       ``VSS``, 93,926 switched cells on ``VDD_SW`` and ``VSS``, pins and
+       rails alike, and the check fails on the clamp moved onto a switched
+       row.
    * - 29
      - The joins, copied stacks and added straps might leave part of a
        supply net cut off.

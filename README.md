@@ -70,7 +70,7 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make final` | scan stitching, clock tree, global and detailed routing, the repair on the routed design, fill and extraction |
 | `make all` | the final layout, its GDS, pictures and the bump feed points for IR analysis |
 | `make signoff` | everything above from a clean build, then the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the figures |
-| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, E2 and E3 on their bad inputs, domains, route gate and equivalence, on the final layout |
+| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, domains, E2, E3 and domains on their bad inputs, route gate and equivalence, on the final layout |
 | `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, UPF), each read back |
 | `make check-route` | the route gate: macros, supplies, wiring, router markers, constraints and slack, held against `signoff/pending` |
 | `make equiv` | the final netlist proved equal to the RTL |
@@ -121,6 +121,20 @@ its two loads. The other own checks on R13: scan shift through all 20
 chains, the four-state reset run, the floorplan check, the domains check,
 the route gate (27 of 27) and the equivalence proof of the final netlist.
 
+E2 takes its switched cells from the final database: the members of the
+`PD_SW` group, which must be exactly the cells with a signal pin on
+`VDD_SW`. On R13's layout that is 93,950 cells, 94 of them named outside
+`u_switched` (macro clock taps, scan input buffers, the switched scan
+enable buffer and repair buffers), and E2 passes with the nets of all of
+them forced unknown. `make check-e2-cells-fault` leaves macro clock tap 0
+out of the list, and out of the group in a copy of the database, and both
+must fail. The domains check also holds every cell's supply pins to its
+domain and to the M1 rails under them, clamps included, and `make
+check-domains-fault` moves a clamp onto a switched row, where the check
+must fail. Both checks and their bad inputs were run on R13's final
+database outside a sign-off run, and the next sign-off runs them in
+`make own-checks`.
+
 ## Release
 
 Release 1.0 is commit 9b47d51, which records the figures of run R13. R13
@@ -155,11 +169,6 @@ build at 9b47d51, and ended in SIGNOFF PASS with 29 checks passed, the recorded 
 - the equivalence proof holds scan off and leaves the clock crossings to the
   synchronizers, and a changed gate ends it without an answer (exit 2)
   rather than with a counterexample;
-- E2 picks the switched domain by instance name, so 95 cells of the
-  switched group that layout named outside `u_switched` (macro clock taps,
-  scan-in buffers, repair buffers) keep driving their outputs while asleep;
-  no committed check holds a clamp's own supply rail (the domains check
-  looks at buffers and inverters);
 - the via copying of the power grid covers full crossings only; 566 partial
   `VSS` overlaps between M8 and M9 and 84 between M5 and M6 carry no via,
   with sign-off's grid, LVS and DRC checks passing on the result;
