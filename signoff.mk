@@ -9,7 +9,7 @@ FINAL_DB := $(FLOW)/final/$(TOP).odb
 FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
-    check-e2 check-e3 check-final-domains check-e2-fault check-e3-fault
+    check-e2 check-e3 check-final-domains check-e2-fault check-e3-fault check-supply-vias check-supply-vias-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -24,7 +24,7 @@ signoff-command: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault check-e3-fault \
-    check-final-domains check-route equiv
+    check-final-domains check-route equiv check-supply-vias check-supply-vias-fault
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -72,6 +72,22 @@ check-e3-fault: $(FINAL_DB)
 	    echo "E3 FAULT FAIL: E3 passed a layout without the output valid clamp"; exit 1; fi
 	@grep -m3 "FAIL" $(OWN)/e3_fault/e3.log || { echo "E3 FAULT FAIL: E3 failed without a verdict line"; exit 1; }
 	@echo "E3 FAULT PASS: E3 fails on the missing clamp"
+
+# Supply overlaps on adjacent layers: each one that a cut fits in has a via
+check-supply-vias: $(FINAL_DB)
+	env CHECK_DB=$(abspath $(FINAL_DB)) $(PNR) scripts/check_supply_vias.tcl
+
+# The same on a layout whose vias of one VSS crossing of M8 and M9 are removed: it must fail there
+check-supply-vias-fault: $(FINAL_DB)
+	@mkdir -p $(OWN)/supply_vias_fault
+	env SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(abspath $(OWN)/supply_vias_fault/$(TOP).odb) \
+	    $(PNR) tests/faults/make_bare_crossing.tcl > $(OWN)/supply_vias_fault/make.log 2>&1
+	@if env CHECK_DB=$(abspath $(OWN)/supply_vias_fault/$(TOP).odb) $(PNR) scripts/check_supply_vias.tcl \
+	    > $(OWN)/supply_vias_fault/check.log 2>&1; then \
+	    echo "SUPPLY VIAS FAULT FAIL: the check passed a layout with a VSS crossing of M8 and M9 bare"; exit 1; fi
+	@grep -A1 "^FAIL vias/VSS/M8-M9" $(OWN)/supply_vias_fault/check.log \
+	    || { echo "SUPPLY VIAS FAULT FAIL: the check failed without naming the bare crossing"; exit 1; }
+	@echo "SUPPLY VIAS FAULT PASS: the check fails on the bare crossing"
 
 # Clock and repair buffers in their domains
 check-final-domains: check-domains
