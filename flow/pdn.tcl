@@ -148,6 +148,7 @@ set vss [$block findNet VSS]
 puts "VSS joins at domain edges: [join_collinear $vss {M5 M6 M7 M9} 6.0]"
 foreach net_name {VSS VDD VDD_SW} {
     set net [$block findNet $net_name]
+    puts "$net_name straps carried across the crossings they end in: [end_on_crossings $net {M5 M6 M7 M8 M9}]"
     foreach {lower upper} {M2 M5 M5 M6 M6 M7 M7 M8 M8 M9} {
         lassign [add_missing_vias $net $lower $upper] added unmatched
         puts "$net_name $lower-$upper crossings given vias: $added, without a reference: $unmatched"

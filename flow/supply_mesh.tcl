@@ -91,6 +91,95 @@ proc join_collinear {net layer_names max_gap} {
     return $joins
 }
 
+proc covered {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$ox0 <= $x0 && $oy0 <= $y0 && $ox1 >= $x1 && $oy1 >= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Straps of a net that end inside a crossing strap of the same net on the layer above or below are
+# carried on to that strap's far edge. The overlap so becomes a full crossing, which takes the vias of a
+# crossing of its size elsewhere. A strap is left as it is where the longer piece would come too close
+# to another net's shapes on its layer.
+proc end_on_crossings {net layer_names} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set extended 0
+    foreach layer_name $layer_names {
+        set layer [$tech findLayer $layer_name]
+        set level [$layer getRoutingLevel]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set blockers [obstacles $block $layer $net]
+
+        # Crossing straps on the layers above and below, as spans along this layer's direction and across it
+        set crossings {}
+        foreach wire [net_wires $net] {
+            lassign $wire name x0 y0 x1 y1
+            set other [$tech findLayer $name]
+            if {abs([$other getRoutingLevel] - $level) != 1 || [$other getDirection] eq [$layer getDirection]} continue
+            if {$vertical} {
+                lappend crossings [list $y0 $y1 $x0 $x1]
+            } else {
+                lappend crossings [list $x0 $x1 $y0 $y1]
+            }
+        }
+
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox getWireShapeType] ne "STRIPE"} continue
+                if {$vertical} {
+                    lassign [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]] start end low high
+                } else {
+                    lassign [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]] start end low high
+                }
+                set new_start $start
+                set new_end $end
+                foreach crossing $crossings {
+                    lassign $crossing cross_start cross_end cross_low cross_high
+                    if {$cross_low > $low || $cross_high < $high} continue
+                    if {$cross_start < $start && $start < $cross_end} {
+                        set new_start $cross_start
+                    }
+                    if {$cross_start < $end && $end < $cross_end} {
+                        set new_end $cross_end
+                    }
+                }
+                if {$new_start == $start && $new_end == $end} continue
+
+                # Clearance to other nets at the layer's spacing for a wire of this width, which a shape
+                # exactly that far away meets
+                set spacing [expr {[$layer getSpacing [expr {$high - $low}] [expr {$new_end - $new_start}]] - 1}]
+                set clear 1
+                foreach {from to} [list $new_start $start $end $new_end] {
+                    if {$from == $to} continue
+                    if {$vertical} {
+                        set piece [list [expr {$low - $spacing}] [expr {$from - $spacing}] [expr {$high + $spacing}] [expr {$to + $spacing}]]
+                    } else {
+                        set piece [list [expr {$from - $spacing}] [expr {$low - $spacing}] [expr {$to + $spacing}] [expr {$high + $spacing}]]
+                    }
+                    if {[overlaps_any $piece $blockers]} {
+                        set clear 0
+                    }
+                }
+                if {!$clear} continue
+                odb::dbSBox_destroy $sbox
+                if {$vertical} {
+                    odb::dbSBox_create $swire $layer $low $new_start $high $new_end STRIPE
+                } else {
+                    odb::dbSBox_create $swire $layer $new_start $low $new_end $high STRIPE
+                }
+                incr extended
+            }
+        }
+    }
+    return $extended
+}
+
 # Routing level of a via's upper layer
 proc via_level {sbox} {
     set via [$sbox getBlockVia]
@@ -228,12 +317,16 @@ proc add_missing_vias {net lower_name upper_name} {
         }
 
         # The upper wire may end inside the stack's enclosure on a domain edge: it is carried over the
-        # stack along its own direction.
+        # stack along its own direction. Where the wire already covers the stack, no piece is laid,
+        # because a piece inside a strap only overlaps the next layer's straps in part.
         lassign $reach px0 py0 px1 py1
         if {$upper_vertical} {
-            odb::dbSBox_create $swire $upper_layer $x0 $py0 [expr {$x0 + $width}] $py1 STRIPE
+            set carry [list $x0 $py0 [expr {$x0 + $width}] $py1]
         } else {
-            odb::dbSBox_create $swire $upper_layer $px0 $y0 $px1 [expr {$y0 + $height}] STRIPE
+            set carry [list $px0 $y0 $px1 [expr {$y0 + $height}]]
+        }
+        if {![covered $carry $upper]} {
+            odb::dbSBox_create $swire $upper_layer {*}$carry STRIPE
         }
         incr added
     }
