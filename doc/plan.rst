@@ -1021,3 +1021,38 @@ the sign-off run R13, and ``VDD_SW`` comes closest (2.25% in R12c, 2.26% in
 R13). The drop of each rail is tabled in the
 Granadilla-RAB integration notes (Bumps and grid), and pictures of the drop
 on each rail are kept with the run records.
+
+Vias between layers
+~~~~~~~~~~~~~~~~~~~
+
+Wherever two adjacent layers of one supply overlap, the overlap gets a via
+if a cut fits in it. A cut fits when it lies inside the overlap with each
+layer's enclosure on the sides where that layer ends, taken from the kit's
+default via or default via rule for the two layers (for example 24 by 24 nm
+between M4 and M5, with 11 nm of M4 beyond the cut where the M4 ends).
+Spacing to cuts outside the overlap is not part of the rule. An overlap is
+full when it spans the width of both wires, and partial when one wire ends
+inside the other. ``make check-supply-vias`` counts the overlaps of each
+supply on each pair of layers, with the layers' shapes merged and the
+macros' supply pins included, and fails on any overlap without a via that a
+cut fits in.
+
+Two kinds of partial overlap came out of the grid as built above. The M5
+straps over the macros run exactly the macro's height, so at a macro edge
+they can stop inside an M6 strap of their own supply. The grid step carries
+such a strap on to the M6 strap's far edge, at most 0.29 um into the halo,
+so that the overlap becomes a full crossing and takes the crossing's vias.
+That applies to 84 straps, 60 of ``VSS`` at the top edge of the lower banks
+and 24 of ``VDD_SW`` at the valid macros. The other kind was the short piece
+of upper wire that the via copying laid over each copied stack. Inside a
+strap it is redundant, and where it reached 72 nm into an M9 strap it read
+as a bare partial overlap (566 on ``VSS``), although the strap beneath
+crossed the M9 fully with its vias. It is now laid only where the upper
+wire does not already cover the stack.
+
+One set of overlaps stays bare. The ``VSS`` mesh strap at x 78.00 um runs
+79 nm over the east edge of banks 2 and 8, which are mirrored, and overlaps
+the end of each of their 110 ``VSS`` pin rows by 31 nm. A cut there needs
+35 nm (24 nm of cut and 11 nm of M4 beyond it), so these 220 overlaps take
+no via. Each of those rows meets a ``VSS`` strap every 1.8 um across the
+bank and takes its current there.

@@ -70,7 +70,7 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make final` | scan stitching, clock tree, global and detailed routing, the repair on the routed design, fill and extraction |
 | `make all` | the final layout, its GDS, pictures and the bump feed points for IR analysis |
 | `make signoff` | everything above from a clean build, then the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the figures |
-| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, E2 and E3 on their bad inputs, domains, route gate and equivalence, on the final layout |
+| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, E2 and E3 on their bad inputs, domains, route gate, equivalence, and vias between supply layers with its bad input, on the final layout |
 | `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, UPF), each read back |
 | `make check-route` | the route gate: macros, supplies, wiring, router markers, constraints and slack, held against `signoff/pending` |
 | `make equiv` | the final netlist proved equal to the RTL |
@@ -103,7 +103,7 @@ KLayout. The ASAP7 kit is read where it is installed (`$FLOW_HOME`,
 | `constraints/` | the SDC for the functional, rail-off and shift modes |
 | `flow/` | one script per layout stage, and its settings |
 | `tools/` | everything specific to the team's tools, with their hooks |
-| `scripts/` | checks of the floorplan, the routed design, isolation (E3), threshold flavours and domains, and the bump feed points |
+| `scripts/` | checks of the floorplan, the routed design, isolation (E3), threshold flavours, domains and vias between supply layers, and the bump feed points |
 | `signoff/` | sign-off configuration, locked limits, bump feed points and open items |
 | `doc/` | specification: design plan, interface, review table, protocol models, integration notes |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
