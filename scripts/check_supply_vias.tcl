@@ -18,10 +18,6 @@ if {[file extension $::env(CHECK_DB)] eq ".def"} {
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set net_names {VDD VDD_SW VSS}
-if {[info exists ::env(CHECK_NETS)]} {
-    set net_names $::env(CHECK_NETS)
-}
 set bin_size 5000
 
 set passed 0
@@ -308,7 +304,7 @@ proc overlap_regions {lower upper} {
 # Columns: full with a via, full bare, partial with a via, partial bare where a cut fits, partial bare
 # and too small for a cut
 puts [format "%-7s %-6s %10s %10s %10s %10s %10s" net layers "full via" "full bare" "part via" "part fits" "part small"]
-foreach net_name $net_names {
+foreach net_name {VDD VDD_SW VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
         verdict 0 vias/$net_name "no net $net_name"
