@@ -26,6 +26,11 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set pm_period 10000.0
 create_clock -name clk_pm -period $pm_period [get_ports clk_pm]
 
+# Clock tree
+# Slew at every pin of the clock network, the tree's buffers and gate included, at every corner. The tree
+# is built to it at the slow corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Uncertainty
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

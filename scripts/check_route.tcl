@@ -500,9 +500,11 @@ foreach corner [list $slow_corner $fast_corner] {
 
 # Clock slew at every pin of the tree
 # The SDC's clock-path limit binds at every corner. The kit's typical view is loaded only for this figure,
-# since the flow times slow and fast alone. The tree builder's own aim is shown beside it.
+# since the flow times slow and fast alone. The tree builder's own aim is shown beside it. Every pin on a
+# net of the clock network is read, so the buffers and the clock gate count with the register and macro
+# clock pins. The pins that Liberty marks as clocks alone leave out every buffer input of the tree.
 source $root/flow/settings/layout.tcl
-set clock_pins [get_pins -hierarchical -filter "is_clock == 1" *]
+set clock_pins [get_pins -of_objects [sta::find_all_clk_nets]]
 foreach clock [all_clocks] {
     lappend clock_pins {*}[get_property $clock sources]
 }
