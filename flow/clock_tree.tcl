@@ -13,12 +13,6 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc iterm_center {iterm} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
 # Mean latency of a list of clock pins at a corner, from every tenth pin
 proc mean_latency {sinks corner} {
     set sum 0.0

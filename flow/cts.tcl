@@ -1,4 +1,4 @@
-# Clock tree, macro clock tap and timing repair at both corners
+# Clock tree, macro clock branch and timing repair at both corners
 
 source [file join [file dirname [info script]] load.tcl]
 source $root/flow/geometry.tcl
@@ -9,13 +9,12 @@ source $root/flow/settings/layout.tcl
 source $root/flow/report.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set always_on_boxes [list $ao_strip_box $ao_band_box]
 
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Macro clock pins off the tree
-# The tree builder would balance the macros with the flops. They are hung on an earlier tap below.
+# The tree builder would balance the macros with the flops. They get a branch of their own below.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -29,7 +28,7 @@ puts "macro clock pins taken off the tree: [llength $macro_pins]"
 
 # Tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_max_slew -max_skew $clock_max_skew
+    -max_slew $clock_slew_aim -max_skew $clock_max_skew -distance_between_buffers $clock_buffer_distance
 report_cts -out_file $stage_dir/cts.rpt
 
 # Domains of the tree's buffers
@@ -41,123 +40,51 @@ estimate_parasitics -placement
 # Clock tree of both domains
 lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 
-# Leaf nets of the switched tree, with their drivers' places
-set leaves {}
-foreach net $tree_nets {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [[$driver getInst] getName] eq [$gate getName]} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend leaves [list $net {*}[iterm_center $driver]]
-            break
-        }
-    }
-}
-
-# Tree nets from a leaf up to the clock gate
-proc tree_path {net} {
-    set path [list $net]
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
-        lappend path $net
-    }
-    return $path
-}
-
-# Macro clusters: the clock pins of a facing pair share one pin channel, two pins to a tap
-set clusters {}
+# Macro clock branch
+# The banks need 50 ps of hold at every input, so their clock pins take the clock ahead of the flops that
+# launch into them. The branch starts beside the switched tree's root, on the clock gate's output, and the
+# tree builder builds it on the macro pins alone. Without a limit on wire length its few levels lead the
+# switched flops by about the aim at the fast corner. Delay buffers at its root take back a larger lead.
+set gate_net [[$gate findITerm GCLK] getNet]
+set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set branch_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]
+$branch_root setLocation {*}[$switched_root getLocation]
+$branch_root setPlacementStatus PLACED
+[$block findGroup PD_SW] addInst $branch_root
+[$branch_root findITerm A] connect $gate_net
+set branch_net [odb::dbNet_create $block macro_clock]
+$branch_net setSigType CLOCK
+[$branch_root findITerm Y] connect $branch_net
 foreach iterm $macro_pins {
-    lassign [iterm_center $iterm] x y
-    set placed 0
-    for {set index 0} {$index < [llength $clusters]} {incr index} {
-        lassign [lindex $clusters $index] cluster_x cluster_y members
-        if {abs($x - $cluster_x) < $macro_cluster_span && abs($y - $cluster_y) < $macro_cluster_span \
-                && [llength $members] < $macro_cluster_pins} {
-            lset clusters $index [list $cluster_x $cluster_y [concat $members [list $iterm]]]
-            set placed 1
-            break
-        }
-    }
-    if {!$placed} {
-        lappend clusters [list $x $y [list $iterm]]
-    }
-}
-
-proc cluster_latency {members corner} {
-    set sum 0.0
-    foreach iterm $members {
-        set sum [expr {$sum + [clock_latency [iterm_name $iterm] $corner]}]
-    }
-    expr {$sum / [llength $members]}
-}
-
-# One tap buffer a cluster, at its pin channel, fed from a net on the tree path above the nearest leaf.
-# Every level of the path is tried, and each cluster keeps the level whose lead over the switched flops
-# at the fast corner comes nearest the aim.
-set tap_master [$db findMaster $macro_clock_buffer]
-set switched [$block findGroup PD_SW]
-set taps {}
-set index 0
-foreach cluster $clusters {
-    lassign $cluster x y members
-    set nearest ""
-    foreach leaf $leaves {
-        lassign $leaf net driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $net]
-        }
-    }
-    set buffer [odb::dbInst_create $block $tap_master macro_clock_tap_$index]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    $switched addInst $buffer
-    set tap_net [odb::dbNet_create $block macro_clock_$index]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm Y] connect $tap_net
-    foreach iterm $members {
-        $iterm connect $tap_net
-    }
-    lappend taps [list $buffer $members [tree_path [lindex $nearest 1]] {}]
-    incr index
-}
-
-proc connect_tap {buffer net} {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-}
-
-set deepest [tcl::mathfunc::min $macro_tap_levels [tcl::mathfunc::max {*}[lmap tap $taps { llength [lindex $tap 2] }]]]
-for {set level 0} {$level < $deepest} {incr level} {
-    foreach tap $taps {
-        lassign $tap buffer members path
-        connect_tap $buffer [lindex $path [expr {min($level, [llength $path] - 1)}]]
-    }
-    estimate_parasitics -placement
-    set flops [mean_latency $switched_sinks $fast_corner]
-    for {set index 0} {$index < [llength $taps]} {incr index} {
-        lassign [lindex $taps $index] buffer members path leads
-        lappend leads [expr {$flops - [cluster_latency $members $fast_corner]}]
-        lset taps $index 3 $leads
-    }
-}
-foreach tap $taps {
-    lassign $tap buffer members path leads
-    set best 0
-    for {set level 1} {$level < [llength $leads]} {incr level} {
-        if {abs([lindex $leads $level] - $macro_clock_lead) < abs([lindex $leads $best] - $macro_clock_lead)} {
-            set best $level
-        }
-    }
-    connect_tap $buffer [lindex $path $best]
-    puts [format "macro clock tap %s: level %d of %d, lead %.1f ps at %s" [$buffer getName] $best \
-        [llength $path] [lindex $leads $best] $fast_corner]
+    $iterm connect $branch_net
 }
 detailed_placement
+clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_slew $clock_slew_aim
+report_cts -out_file $stage_dir/cts_macro.rpt
+assign_new_cells
+move_always_on_out $switched_boxes $always_on_boxes
+detailed_placement
 estimate_parasitics -placement
+
+proc pins_latency {iterms corner} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_latency [iterm_name $iterm] $corner]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+for {set step 0} {$step < 8} {incr step} {
+    set lead [expr {[mean_latency $switched_sinks $fast_corner] - [pins_latency $macro_pins $fast_corner]}]
+    puts [format "macro clock branch: %.1f ps ahead of the switched flops at %s" $lead $fast_corner]
+    if {$lead < $macro_clock_lead + $macro_clock_lead_tolerance} break
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [iterm_name [$branch_root findITerm A]]] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay
+    assign_new_cells
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Always-on branch balanced to the switched one
 balance_always_on $gate $switched_sinks $always_on_sinks placement

@@ -9,26 +9,25 @@ set scan_enable_inverter INVx3_ASAP7_75t_R
 set scan_port_buffer BUFx4_ASAP7_75t_R
 
 # Clock tree
-# Clock wires are estimated on M5, where the trunks run. The tree aims at 60 ps of clock-pin slew at the
-# slow corner, which holds it well under the limit at the typical one.
+# Every pin of the tree must stay under the SDC's 60 ps at the slow corner once routed. The placement
+# estimate of a trunk net can fall short of its extracted slew by half or more, so the registers are
+# aimed at 45 ps and the cells of the tree lie at most 60 um apart. At 80 um a trunk net of 190 um
+# reached 76 to 90 ps at SS (R17). SLVT buffers up to BUFx24 took about 70 ps off the insertion delay of
+# R13's LVT tree, for about 0.3 mW of leakage at SS.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_SL }]
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_slew 60
+set clock_slew_aim 45
+set clock_buffer_distance 60
 set clock_max_skew 20
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
-# Macro clock tap
-# The banks need 50 ps of hold at every input, so their clock pins hang on an earlier point of the switched
-# tree than the flops that launch into them. The tap aims this far ahead of the switched flops at the fast corner.
-# Taps stay within two levels above a leaf, where the trunk sees only short stubs.
+# Macro clock branch
+# The branch aims this far ahead of the switched flops at the fast corner. It is taken back by delay
+# buffers only where it leads by more than half a buffer beyond that.
 set macro_clock_lead 30
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_cluster_span 20.0
-# Every macro clock pin loads 25 fF. A tap with four valid-macro pins gave them 112 ps of slew at the
-# typical corner, against a limit of 60, so a tap drives two pins at most.
-set macro_cluster_pins 2
-set macro_tap_levels 3
+set macro_clock_lead_tolerance 8
 
 # Timing repair after the tree
 set hold_margin 5
