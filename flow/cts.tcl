@@ -44,7 +44,7 @@ lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 # The banks need 50 ps of hold at every input, so their clock pins take the clock ahead of the flops that
 # launch into them. The branch starts beside the switched tree's root, on the clock gate's output, and the
 # tree builder builds it on the macro pins alone. Without a limit on wire length its few levels lead the
-# switched flops by about the aim at the fast corner. Delay buffers at its root take back a larger lead.
+# switched flops by 20 to 30 ps at the fast corner (R17). Delay buffers at its root take back a larger lead.
 set gate_net [[$gate findITerm GCLK] getNet]
 set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 set branch_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]

@@ -12,8 +12,8 @@ set scan_port_buffer BUFx4_ASAP7_75t_R
 # Every pin of the tree must stay under the SDC's 60 ps at the slow corner once routed. The placement
 # estimate of a trunk net can fall short of its extracted slew by half or more, so the registers are
 # aimed at 45 ps and the cells of the tree lie at most 60 um apart. At 80 um a trunk net of 190 um
-# reached 76 to 90 ps at SS (R17). SLVT buffers up to BUFx24 took about 70 ps off the insertion delay of
-# R13's LVT tree, for about 0.3 mW of leakage at SS.
+# reached 76 to 90 ps at SS (R17). SLVT buffers up to BUFx24 took about 60 ps off the insertion delay of
+# an LVT tree, for about 0.2 mW of leakage at SS.
 set clock_wire_layer M5
 set clock_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_SL }]
 set clock_root_buffer BUFx24_ASAP7_75t_SL
@@ -24,8 +24,8 @@ set clock_max_skew 20
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Macro clock branch
-# The branch aims this far ahead of the switched flops at the fast corner. It is taken back by delay
-# buffers only where it leads by more than half a buffer beyond that.
+# The branch aims this far ahead of the switched flops at the fast corner. Delay buffers take back only a
+# lead of more than half a buffer beyond it, and a shorter lead stays.
 set macro_clock_lead 30
 set macro_clock_lead_tolerance 8
 
