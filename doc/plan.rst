@@ -654,11 +654,22 @@ in the switched region, on ``VDD_SW``. The always-on port registers and the
 switched flops that talk to them across the boundary are balanced to one
 insertion delay.
 
-The tree is built for 60 ps of clock-pin slew at SS, which keeps it under
-the 60 ps limit at TT (58.7 ps worst in R09), and for 20 ps of skew. With a
-bound of 40 ps the write path's worst ends lost about 48 ps to the skew
-between their launch and capture leaves, and the trial layout of R12c ended
-at -7.0 ps. At 20 ps it closed in the flow.
+The SDC limits the slew at every pin of the clock network to 60 ps, at
+every corner (``set_max_transition -clock_path``), and the tree is built to
+meet it at SS. The route gate reads the slew at every pin of every clock net
+of the final layout, the tree's buffers and the clock gate included, at SS,
+TT and FF, and fails where one is over. The placement estimate of a long
+trunk net can fall well short of its extracted slew, so the tree builder
+aims the register clock pins at 45 ps and keeps the cells of the tree at
+most 60 um apart. The tree is built of SLVT buffers from BUFx4 to BUFx24.
+They cost about 0.2 mW of leakage at SS and brought the mean insertion delay
+at SS from 450 ps in R13 to about 380 ps (R17). The 5% derate on the clock
+paths that launch and capture do not share costs the write path's worst
+path in proportion, 22 ps in R13 and 14 ps with the faster tree.
+
+The skew bound is 20 ps. With a bound of 40 ps the write path's worst ends
+lost about 48 ps to the skew between their launch and capture leaves, and
+the trial layout of R12c ended at -7.0 ps. At 20 ps it closed in the flow.
 
 Crossings between ``clk_pm`` and ``clk_core`` are levels only, through
 ``rab_sync``. Each ``pm_`` port and each crossing is bounded by a maximum
@@ -666,15 +677,21 @@ delay of 5 ns.
 
 The banks need 50 ps of hold on all inputs at all corners, from their
 typical-only view. Closing that with buffers alone would take thousands of
-cells, so the macro clock pins are taken off the tree before it is built
-and hung on taps of their own. A tap drives the clock pins of one pin
-channel, two pins at most, because a tap with four valid-macro pins gave
-them 112 ps of slew at TT (R06). Each tap is fed from the nearest leaf net
-of the switched tree or from one of the two nets above it, whichever gives a
-lead over the switched flops at FF nearest 30 ps. The lead is charged to setup on
-each macro input path and given back on the macro outputs. The lead covers
-only part of the 50 ps, and hold repair pads the rest. In R09, 752 ends
-missed hold after the tree, at the bank inputs and on the scan hops (R11).
+cells, so the 32 macro clock pins are taken off the tree before it is built
+and get a branch of their own. The branch starts beside the switched tree's
+root, on the clock gate's output, and the tree builder builds it on the
+macro pins alone. Its few levels bring the clock to the macros 17 to 28 ps
+ahead of the switched flops at FF (R17), short of the 30 ps aim. Delay
+buffers at its root would take back a lead of more than 38 ps. The lead is
+charged to setup on each macro input path and given back on the macro
+outputs. It covers only part of the 50 ps, and hold repair pads the rest.
+In R09, 752 ends missed hold after the tree, at the bank inputs and on the
+scan hops (R11).
+
+Up to R13 the macro pins hung on taps of two pins each, fed from a leaf net
+of the switched tree or from one of the two nets above it. The taps drew
+those nets out to the pin channels, and in R13 the macro clock pins saw
+87 ps of slew at SS and the tap inputs up to 138 ps (R17).
 
 We tried more clock gates at synthesis (R10). Every enable group of eight
 bits or more outside the scanner got a gate, 1,752 in all. The registers
