@@ -15,7 +15,8 @@ at b5df56b. The new SDC line changes the key of every stage, so that run
 started again from synthesis, with the same netlist but a new placement.
 The route gate and the domains check ran on its final database, and the
 sign-off command ran its ``slack``, ``clocks`` and ``electrical`` checks on
-it. After the comments of ef6b38e the flow ran again from scan stitching and
+it. The ``clocks`` check had not finished after 40 minutes, when this record
+was written. After the comments of ef6b38e the flow ran again from scan stitching and
 wrote the same final DEF, byte for byte. No whole sign-off was run.
 
 Cause
@@ -218,7 +219,8 @@ route gate passed 36 of 36 items on R17's final database, among them:
 Not checked
 -----------
 
-- The whole sign-off did not run. IR drop, power on the workload, DRC, LVS
+- The whole sign-off did not run, and the sign-off's ``clocks`` check gave
+  no verdict on R17. IR drop, power on the workload, DRC, LVS
   and the gate-level checks were not run on R17. The clock network draws
   about 3 mW more, most of it on ``VDD_SW``, which kept only 0.9 mV to its
   limit in R13.
