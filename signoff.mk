@@ -71,21 +71,24 @@ check-e2-fault: $(SWITCHED_CELLS)
 	@grep -m3 "^E2 FAIL" $(OWN)/e2_fault/e2.log || { echo "E2 FAULT FAIL: E2 failed without a verdict line"; exit 1; }
 	@echo "E2 FAULT PASS: E2 fails on the OR clamp"
 
-# E2's switched cells on two bad inputs, both leaving out macro clock tap 0, a switched cell named outside
-# u_switched: a list without it must fail E2, and a database where it has left PD_SW but stays on VDD_SW
-# must fail the list.
+# E2's switched cells on two bad inputs, both leaving out the first switched cell that layout named
+# outside u_switched: a list without it must fail E2, and a database where it has left PD_SW but stays on
+# VDD_SW must fail the list.
 E2_CELLS_FAULT := $(OWN)/e2_cells_fault
 check-e2-cells-fault: $(SWITCHED_CELLS)
 	@mkdir -p $(E2_CELLS_FAULT)
-	grep -v -x macro_clock_tap_0 $(SWITCHED_CELLS) > $(E2_CELLS_FAULT)/switched_cells.txt
+	grep -v -m1 -e '^count ' -e '^u_switched/' $(SWITCHED_CELLS) > $(E2_CELLS_FAULT)/cell.txt \
+	    || { echo "E2 CELLS FAULT FAIL: no switched cell is named outside u_switched"; exit 1; }
+	grep -v -x -F -f $(E2_CELLS_FAULT)/cell.txt $(SWITCHED_CELLS) > $(E2_CELLS_FAULT)/switched_cells.txt
 	@test $$(( $$(wc -l < $(SWITCHED_CELLS)) - $$(wc -l < $(E2_CELLS_FAULT)/switched_cells.txt) )) -eq 1 \
-	    || { echo "E2 CELLS FAULT FAIL: macro_clock_tap_0 is not on the switched list"; exit 1; }
+	    || { echo "E2 CELLS FAULT FAIL: $$(cat $(E2_CELLS_FAULT)/cell.txt) is not on the switched list once"; exit 1; }
 	@if scripts/run_e2.sh $(FINAL_NETLIST) $(E2_CELLS_FAULT)/switched_cells.txt $(E2_CELLS_FAULT)/run \
 	    > $(E2_CELLS_FAULT)/e2.log 2>&1; then \
-	    echo "E2 CELLS FAULT FAIL: E2 passed a list without macro_clock_tap_0"; exit 1; fi
+	    echo "E2 CELLS FAULT FAIL: E2 passed a list without $$(cat $(E2_CELLS_FAULT)/cell.txt)"; exit 1; fi
 	@grep -m1 "the database counts" $(E2_CELLS_FAULT)/e2.log && grep -m1 "^E2 FAIL" $(E2_CELLS_FAULT)/e2.log \
 	    || { echo "E2 CELLS FAULT FAIL: E2 failed without naming the count"; exit 1; }
 	env SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(abspath $(E2_CELLS_FAULT)/$(TOP).odb) \
+	    FAULT_CELL=$$(cat $(E2_CELLS_FAULT)/cell.txt) \
 	    $(PNR) tests/faults/make_ungrouped_cell.tcl > $(E2_CELLS_FAULT)/make.log 2>&1
 	@if env CHECK_DB=$(abspath $(E2_CELLS_FAULT)/$(TOP).odb) SWITCHED_CELLS=$(abspath $(E2_CELLS_FAULT)/ungrouped.txt) \
 	    $(PNR) scripts/switched_cells.tcl > $(E2_CELLS_FAULT)/list.log 2>&1; then \
