@@ -14,8 +14,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--register", default="u_drain_gather.read_keep",
-                        help="part of the name of the flop whose D pin the gate drives")
+    parser.add_argument("--register", nargs="+", default=["u_drain_gather.read_keep", "u_drain.drained_keep"],
+                        help="parts of flop names whose D pin the gate drives, tried in order")
     parser.add_argument("--instance", help="the AND2 to change, in place of the search")
     args = parser.parse_args()
 
@@ -34,19 +34,24 @@ def main():
     # Gate search
     # Clamps are instantiated in the source and scan cells carry no function in the proof, so both are
     # passed over, and the gate must feed a datapath flop's D pin directly, so the fault is observable.
+    # Synthesis maps a register's next state differently from one netlist to the next, so a later register
+    # is taken where no AND2 drives the first.
     chosen = args.instance
-    if chosen is None:
+    searched = [] if chosen else args.register
+    for register in searched:
         for name, (match, pins) in cells.items():
             if not match.group(2).startswith("AND2") or "u_iso_" in name:
                 continue
             if any(net.startswith("scan_") for net in pins.values()):
                 continue
             flops = [load for load, pin in loads[pins.get("Y", "")]
-                     if pin == "D" and args.register in load and "DFF" in load]
+                     if pin == "D" and register in load and "DFF" in load]
             if flops:
                 chosen = name
                 print(f"{name} drives {flops[0]}")
                 break
+        if chosen is not None:
+            break
     if chosen not in cells:
         sys.exit("make_and_to_or: no AND2 gate found")
 
