@@ -12,48 +12,53 @@ handshake and a bypass running while reassembly is off.
 
 ![Routed layout](runs/layout.png)
 
-**Status: signed off.** The whole sign-off of run R13 (commit 82a5cc2, a
-clean checkout, `make signoff`) ended in SIGNOFF PASS with 28 checks passed
-and nothing pending, and the own checks passed on the same layout. Release
-1.0 is described under [Release](#release).
+**Status: signed off, with two release 1.1 targets open.** The whole
+sign-off of run R15 (commit 557110f, a clean checkout, `make signoff`) ended
+in SIGNOFF PASS with 28 checks passed, and the own checks passed on the same
+layout. That layout is release 1.0.1, and release 1.1 goes on from it. The
+cell count and power targets of release 1.1 are not met and stand in
+`signoff/pending` (see [Release](#release)).
 
 **RTL freeze.** The RTL and power intent are frozen at commit c0fdff2. From
 there on, an RTL change needs a reason from a sign-off report, a review or a
-failing test. None was needed for the closure of R10 to R13.
+failing test. None was needed for the closure of R10 to R19.
 
 ## Targets and results
 
 Figures are from the sign-off command at SS (0.63 V, 100 C) with the
-kit's OCV unless stated. Each names its run (records in `runs/`). R13 is the
-sign-off run of commit 82a5cc2.
+kit's OCV unless stated. Each names its run (records in `runs/`). R15 is the
+sign-off run of commit 557110f, R13 that of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, functional and rail-off | 714 ps | met, +8.4 ps at SS, +103.7 ps at TT, +132.6 ps at FF | R13 |
-| Hold, every mode and corner | 0 ps | met, +9.7 ps worst (FF), +18.0 ps at TT, +26.9 ps at SS | R13 |
-| Shift mode (10 ns) | setup and hold | met, +4,383.8 ps setup and +9.7 ps hold worst | R13 |
-| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R13 |
-| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R13 |
-| Clock-pin slew | 60 ps at TT | 58.7 ps worst (valid macro clock pins) | R13, route gate |
-| SLVT share | at most 25% of cells | 17.9% | R13 own checks |
-| Static IR drop, `VDD` | 2.4% at the workload | 0.88% (5.5 mV) | R13 |
-| Static IR drop, `VDD_SW` | 2.4% at the workload | 2.26% (14.2 mV), 2.83% at 1.25 times | R13 |
-| Static IR drop, `VSS` | 2.4% at the workload | 2.04% (12.8 mV), 2.55% at 1.25 times | R13 |
-| Power at the workload | none stated | 243.9 mW at SS, the lock's power corner | R13 |
-| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R13 |
-| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R13 |
-| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R13 bench |
-| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R13 bench |
-| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R13 bench |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R13 |
-| Coverage | 90% of lines and branches | 100% of 1,416 lines and 616 branches, with listed exclusions | R13 |
-| Placed cells | about 80,000 planned, at most 160,000 | 112,902 without taps and fill, 87,515 synthesized | R13 |
+| `clk_core` setup, functional and rail-off | 714 ps, and for release 1.1 no less than 1.0's +8.4 ps at SS | met, +11.5 ps at SS, +100.8 ps at TT, +124.0 ps at FF | R15 |
+| Hold, every mode and corner | 0 ps | met, +9.8 ps worst (FF), +17.6 ps at TT, +29.8 ps at SS | R15 |
+| Shift mode (10 ns) | setup and hold | met, +4,378.6 ps setup and +9.8 ps hold worst | R15 |
+| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R15 |
+| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R15 |
+| Clock slew, every pin of every clock net | 60 ps at every corner (SDC clock-path limit) | 53.0 ps at SS, 49.3 ps at TT, 48.5 ps at FF | R15, route gate |
+| SLVT share | at most 25% of cells | 21.6% | R15 own checks |
+| Static IR drop, `VDD` | 2.4% at the workload | 0.94% (5.9 mV) | R15 |
+| Static IR drop, `VDD_SW` | 2.4% at the workload | 2.34% (14.7 mV) | R15 |
+| Static IR drop, `VSS` | 2.4% at the workload | 2.38% (15.0 mV) | R15 |
+| Power at the workload | release 1.1: below 1.0's 243.9 mW at SS | **not met**, 249.7 mW at SS (244.6 mW best in the trials of R19) | R15, R19 |
+| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R15 |
+| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R15 |
+| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R15 bench |
+| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R15 bench |
+| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R15 bench |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R15 |
+| Coverage | 90% of lines and branches | met, with listed exclusions | R15 |
+| Placed cells | at most 160,000; release 1.1: at most 100,000 | **not met for 1.1**, 112,365 without taps and fill, 87,213 synthesized (105,566 best in R19b) | R15, R19 |
 
 The planned size of about 80,000 cells was an estimate made before the
 first synthesis. Sixteen contexts is the smallest size the specification
-allows (record R01), and the cells that layout adds are accounted by kind in
-record R11, whose trials to remove the placer's buffering all lost setup on
-the routed write path. The corrected plan is about 113,000 placed cells.
+allows (record R01). The cells that layout adds are accounted by kind in
+record R11, and the trials of R16 and R19 took the count to 105,566 at
+best, on a layout whose `VDD_SW` drop failed. Power by group for R13, R15
+and the trials is in records R15 and R19. The clock tree that meets 60 ps
+at SS (R17) costs 3.8 mW more than R13's, which is the main reason R15 uses
+more power than release 1.0.
 
 Clock gating at synthesis was tried and not adopted (record R10): it saved
 3.7 mW of 243.9 and missed setup by 53 ps.
@@ -112,30 +117,29 @@ KLayout. The ASAP7 kit is read where it is installed (`$FLOW_HOME`,
 
 E2 runs the final netlist through a power cycle in Icarus with every
 switched net unknown while off, and E3 checks that every net leaving the
-switched region passes a clamp. Both run in `make signoff` on the final
-routed netlist and database, and both were seen to fail on a bad input in
-R13: `make check-e2-fault` turns the output valid clamp into an OR, and E2
-fails at cycle 14 on an unknown `drain_tvalid`; `make check-e3-fault`
-removes that clamp from the database, and E3 names the unclamped net and
-its two loads. The other own checks on R13: scan shift through all 20
-chains, the four-state reset run, the floorplan check, the domains check,
-the route gate (27 of 27) and the equivalence proof of the final netlist.
+switched region passes a clamp. E2 takes its switched cells from the final
+database: the members of the `PD_SW` group, which must be exactly the cells
+with a signal pin on `VDD_SW` (93,775 in R15, 70 of them named outside
+`u_switched` by layout). The domains check holds every cell's supply pins
+to its domain and to the M1 rails under them, clamps included, and the
+supply via check finds every same-net overlap of adjacent grid layers that
+a cut fits in and fails where one has no via.
 
-E2 takes its switched cells from the final database: the members of the
-`PD_SW` group, which must be exactly the cells with a signal pin on
-`VDD_SW`. On R13's layout that is 93,950 cells, 94 of them named outside
-`u_switched` (macro clock taps, scan input buffers, the switched scan
-enable buffer and repair buffers), and E2 passes with the nets of all of
-them forced unknown. `make check-e2-cells-fault` leaves macro clock tap 0
-out of the list, and out of the group in a copy of the database, and both
-must fail. The domains check also holds every cell's supply pins to its
-domain and to the M1 rails under them, clamps included, and `make
-check-domains-fault` moves a clamp onto a switched row, where the check
-must fail. Both checks and their bad inputs were run on R13's final
-database outside a sign-off run, and the next sign-off runs them in
-`make own-checks`.
+Each of these was seen to fail on a bad input in R15: `make
+check-e2-fault` turns the output valid clamp into an OR (E2 fails at cycle
+14 on an unknown `drain_tvalid`), `make check-e2-cells-fault` leaves the
+first switched cell named outside `u_switched` out of the list and out of
+the group in a copy of the database, `make check-e3-fault` removes a clamp,
+`make check-domains-fault` moves a clamp onto a switched row, and `make
+check-supply-vias-fault` removes one `VSS` via stack. The other own checks
+on R15: scan shift through all 20 chains, the four-state reset run, SLVT
+share, the floorplan check, the route gate (36 of 36, clock slew at every
+pin of every clock net included) and the equivalence proof of the final
+netlist.
 
 ## Release
+
+### 1.0
 
 Release 1.0 is commit 9b47d51, which records the figures of run R13. R13
 was made from a clean checkout of 82a5cc2. Between the two only documents,
@@ -148,12 +152,41 @@ and FF and the netlist with its SPEF by the timer. The release bars were
 run with `signoff run signoff/granadilla_rab.toml --release` on the R13
 build at 9b47d51, and ended in SIGNOFF PASS with 29 checks passed, the recorded figures among them (74 minutes).
 
+### 1.0.1
+
+Release 1.0.1 corrects 1.0's own checks and grid. E2 takes the switched
+cells from the power domain in the final database, the domains check holds
+every clamp and always-on cell to `VDD`/`VSS` rows and pins, and the grid
+puts a via on every same-net supply overlap that can take a cut (R14).
+Closing timing on the new grid needed the slow-corner clock tree of R17,
+so 1.0.1 also carries the SDC's 60 ps clock-path limit. Its layout was made
+from a clean checkout of commit 557110f and signed off in R15 (SIGNOFF PASS,
+28 checks, own checks passing). The recorded figures are in commit 8518e3d.
+`make views` on the R15 build wrote every view and read each back (the
+Liberty models within 0.2 ps of the netlist at the port). The release bars
+were not run on R15.
+
+### 1.1
+
+Release 1.1 (area and power recovery) goes on from the R15 layout. None of
+the recovery trials of records R16 and R19 met every target, so the flow of
+1.1 builds exactly R15's layout and its sign-off stands. Two targets of 1.1
+are not met and stand in `signoff/pending`: at most 100,000 placed cells
+(105,566 at best, in R19b) and power below 243.9 mW at SS (244.6 mW at best,
+in R19e). Each of those trials failed another limit (`VDD_SW` drop in R19b,
+setup and clock slew in R19e). The release bars were not run, since two
+targets are open.
+
+
 ## Open items
 
-`signoff/pending` is empty. Known weaknesses and checks that stand open:
+`signoff/pending` lists the two release 1.1 targets above, the project's own rows. Known weaknesses and checks that stand open:
 
-- setup closes at +8.4 ps at SS, on the write path's lane selection, and
-  `VDD_SW` keeps 0.9 mV of its 15.1 mV limit at the workload;
+- `VDD_SW` and `VSS` keep 0.4 mV and 0.1 mV of their 15.1 mV limit at the
+  workload (R15), and setup +11.5 ps at SS; small moves of the clock tree's
+  buffers decide the drop (R19);
+- the sign-off command's slew check does not read the SDC's clock-path
+  limit, so the 60 ps clock slew rests on the route gate;
 - the reset crossings behind each synchronizer's release flop, and the
   pm-side acknowledge register, are listed as 'other' with the command's
   own output quoted as the reason, and are not verified by it (22 reset
@@ -169,10 +202,7 @@ build at 9b47d51, and ended in SIGNOFF PASS with 29 checks passed, the recorded 
 - the equivalence proof holds scan off and leaves the clock crossings to the
   synchronizers, and a changed gate ends it without an answer (exit 2)
   rather than with a counterexample;
-- the via copying of the power grid covers full crossings only; 566 partial
-  `VSS` overlaps between M8 and M9 and 84 between M5 and M6 carry no via,
-  with sign-off's grid, LVS and DRC checks passing on the result;
-- 112,902 placed cells against the estimate of about 80,000 (record R11);
+- 220 ends of the `VSS` pin rows of banks 2 and 8 overlap an M5 strap without a via, 31 nm wide where a cut needs 35 nm; the DRC deck and LVS passed on the grid (R15);
 - the hand-off power netlist and UPF are not read back, and the timing
   models leave out the 5 ns bound and the hold exception on
   `pm_sleep_ack`, which the hand-off SDC carries.
