@@ -281,7 +281,10 @@ whether its run was made for this review or read from an earlier one.
        by ``make check-e2`` and ``make check-e2-cells-fault`` on R13's
        layout: E2 forces the nets of all 93,950 switched cells (94 of them
        named outside ``u_switched``, 93,926 nets against 93,832 by name)
-       and passes, and it fails on a list without macro clock tap 0.
+       and passes, and it fails on a list without macro clock tap 0. Both ran
+       again in R15's own checks (93,775 cells, 70 outside ``u_switched``;
+       the fault now leaves out the first of those, since the R17 tree has
+       no macro clock taps).
    * - 26
      - The requirement's load is 1.25 times the workload. The lock takes the
        workload's power at SS (243.9 mW in R09), and the analysis draws
@@ -334,7 +337,7 @@ whether its run was made for this review or read from an earlier one.
        layout: 416 clamps and 18,589 other always-on cells on ``VDD`` and
        ``VSS``, 93,926 switched cells on ``VDD_SW`` and ``VSS``, pins and
        rails alike, and the check fails on the clamp moved onto a switched
-       row.
+       row. Both passed again in R15's own checks.
    * - 29
      - The joins, copied stacks and added straps might leave part of a
        supply net cut off.
@@ -364,8 +367,8 @@ whether its run was made for this review or read from an earlier one.
      - R14: ``make check-supply-vias`` passes on the R14a layout and fails
        on R13's (72 overlaps where a cut fits) and on R14a with one stack
        removed. ``signoff run --only ir,grid`` on R14a passes (``VDD_SW``
-       2.28%). DRC and LVS passed on the R12 grid in R13 (read). Settled
-       for the vias. The DRC deck and LVS have not seen R14's 84 new stacks,
-       and R14a misses the route gate's setup by 1.1 ps.
+       2.28%). Settled in R15, the sign-off of release 1.0.1 on the new grid: DRC deck
+       3 of 3, LVS 7 of 7, IR 2.34% on ``VDD_SW``, and the supply via
+       check passing (22 of 22).
 
 No requirement was relaxed to close a finding.
