@@ -129,34 +129,36 @@ workload's power, which is 3% at 1.25 times that power. Drop in the package
 and the chip's bump distribution comes on top and is the chip's. The chip
 routes nothing over the L, whose M8 and M9 carry the block's power meshes.
 
-The figures below are from the sign-off run of the final layout, R13, at SS
-(0.63 V) over the workload, static, with ideal supplies at the bumps.
+The figures below are from the sign-off run of the final layout, R15, at SS
+(0.63 V) over the workload, static, with ideal supplies at the bumps. The
+run at 1.25 times the workload was not repeated for R15. A static drop with
+ideal supplies scales with the current, so the column gives the workload's
+figure times 1.25.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Bumps
+     - Feed points
      - Worst drop at the workload
-     - At 1.25 times
+     - At 1.25 times, scaled
      - Where
    * - ``VDD``
-     - 12
-     - 0.88% (5.5 mV)
-     - 1.10% (6.9 mV)
-     - a leaf clock buffer at the foot of the always-on strip, at
-       (177.2, 12.7) um
+     - 64
+     - 0.94% (5.9 mV)
+     - 1.18% (7.4 mV)
+     - a flop of the ingress head, at (171.2, 162.8) um
    * - ``VDD_SW``
-     - 23
-     - 2.26% (14.2 mV)
-     - 2.83% (17.8 mV)
-     - a macro clock tap at the top of the valid group's west pin channel,
-       at (196.0, 112.1) um
+     - 284
+     - 2.34% (14.7 mV)
+     - 2.92% (18.4 mV)
+     - a leaf clock buffer at the west edge of the switched region, at
+       (6.8, 60.2) um
    * - ``VSS``
-     - 29
-     - 2.04% (12.8 mV)
-     - 2.55% (16.1 mV)
-     - a clock buffer west of the always-on strip, at (136.6, 63.2) um
+     - 412
+     - 2.38% (15.0 mV)
+     - 2.98% (18.8 mV)
+     - a leaf buffer of the macro clock branch, at (195.5, 67.0) um
 
 Clocks and resets
 -----------------
