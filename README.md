@@ -168,7 +168,9 @@ were not run on R15.
 
 ### 1.1
 
-Release 1.1 (area and power recovery) goes on from the R15 layout. None of
+Release 1.1 (area and power recovery) goes on from the R15 layout. Its
+records and open targets landed in commit fb6d98b, and a checkout of that
+commit or later builds R15's layout. None of
 the recovery trials of records R16 and R19 met every target, so the flow of
 1.1 builds exactly R15's layout and its sign-off stands. Two targets of 1.1
 are not met and stand in `signoff/pending`: at most 100,000 placed cells
