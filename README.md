@@ -177,7 +177,9 @@ are not met and stand in `signoff/pending`: at most 100,000 placed cells
 (105,566 at best, in R19b) and power below 243.9 mW at SS (244.6 mW at best,
 in R19e). Each of those trials failed another limit (`VDD_SW` drop in R19b,
 setup and clock slew in R19e). The release bars were not run, since two
-targets are open.
+targets are open. A clean clone of fb6d98b ran `.ci/run` with an empty
+home folder and passed in 15 minutes, and its final layout equals R15's
+byte for byte.
 
 
 ## Open items
