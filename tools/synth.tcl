@@ -28,8 +28,9 @@ read_rtl -top $top {*}$::env(RTL_FILES)
 set ::MODE func
 read_sdc -read_dir /opt/signoff $root/constraints/granadilla_rab.sdc
 
-# Leaky twins count a quarter larger, so SLVT is taken only where a path needs it.
-set_layout_estimate -figures {leak_price 0.25}
+# Leaky twins count a quarter larger, so SLVT is taken only where a path needs it. The wire price makes a
+# signal read in both phases cost its second tree, so holds take QN directly instead of through an inverter.
+set_layout_estimate -figures {leak_price 0.25 wire_price 0.25}
 # Inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort medium -stages $out_dir/stages
 
