@@ -11,8 +11,9 @@ set_wire_rc -clock -layer M5
 buffer_ports -inputs -outputs
 assign_new_cells
 
-# Global placement
-global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+# Global placement. Timing-driven placement keeps its net weights but drops the buffers it plans, which
+# answer to no limit; repair after placement buffers what the limits and setup ask for.
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # The valid group's blockages steer global placement alone. Taps and end caps stand under them, which
 # legalization would count as illegal, so they go now. The notch keep-out stays.
