@@ -6,6 +6,7 @@ import re
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
+parser.add_argument("--families", action="store_true", help="also count flops and holds by register")
 arguments = parser.parse_args()
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", re.M | re.S)
@@ -18,7 +19,16 @@ def is_flop(cell):
     return cell.startswith("DFF") or cell.startswith("SDF")
 
 
+def family(name):
+    register = re.sub(r"\$_\w+_$", "", name.lstrip("\\"))
+    register = re.sub(r"\[\d+\]", "[]", register)
+    return re.sub(r"(\[\])+$", "", register)
+
+
 counts = collections.Counter()
+family_flops = collections.Counter()
+family_holds = collections.Counter()
+family_direct = collections.Counter()
 text = "\n" + open(arguments.netlist).read()
 
 # Each module on its own, since nets are local to a module
@@ -58,16 +68,26 @@ for module in re.split(r"\nmodule ", text)[1:]:
             counts["AO32x1"] += 1
         elif is_flop(cell):
             counts["flops"] += 1
+            family_flops[family(name)] += 1
             data = drivers.get(pins["D"])
             if data is None:
                 continue
             inputs = [net for pin, net in data[1].items() if pin not in OUTPUT_PINS]
             if any(inverts_flop_output(net, pins["QN"]) for net in inputs):
                 counts["flops whose D cell reads its own QN through an inverter"] += 1
+                family_holds[family(name)] += 1
                 if data[0].startswith("AO32x1_"):
                     counts["flops whose D cell is an AO32x1 reading its own QN through an inverter"] += 1
             elif pins["QN"] in inputs:
                 counts["flops whose D cell reads its own QN directly"] += 1
+                family_direct[family(name)] += 1
 
 for key in sorted(counts):
     print(f"{counts[key]:8d}  {key}")
+
+# Registers by holds, a hold being a D cell that reads the flop's own QN, through an inverter or not
+if arguments.families:
+    print()
+    print(f"{'flops':>8}  {'holds':>8}  {'direct':>8}  register")
+    for name in sorted(family_flops, key=lambda name: (-family_holds[name] - family_direct[name], name)):
+        print(f"{family_flops[name]:8d}  {family_holds[name]:8d}  {family_direct[name]:8d}  {name}")
