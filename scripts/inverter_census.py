@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Counts the INVx1 and AO32x1 of a gate netlist by what they connect to flops, and the flops' enable holds."""
+"""Counts the INVx1 and AO32x1 of a gate netlist by what they connect to flops, the flops' enable holds and the clock gates."""
 import argparse
 import collections
 import re
@@ -66,6 +66,8 @@ for module in re.split(r"\nmodule ", text)[1:]:
                 counts["INVx1 other"] += 1
         elif cell.startswith("AO32x1_"):
             counts["AO32x1"] += 1
+        elif cell.startswith("ICG"):
+            counts["clock gates"] += 1
         elif is_flop(cell):
             counts["flops"] += 1
             family_flops[family(name)] += 1
