@@ -77,7 +77,7 @@ $(FLOW)/place/$(TOP).odb: $(FLOW)/place/inputs.key
 place: $(FLOW)/place/$(TOP).odb
 
 # Scan stitching by location
-LAYOUT := flow/settings/layout.tcl flow/report.tcl
+LAYOUT := flow/settings/layout.tcl flow/report.tcl flow/clock_gates.tcl
 $(FLOW)/stitch/inputs.key: $(FLOW)/place/$(TOP).odb flow/stitch.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
 	$(call stage_key,$^,$(PNR_VERSION))
 $(FLOW)/stitch/$(TOP).odb: $(FLOW)/stitch/inputs.key

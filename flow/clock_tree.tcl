@@ -27,11 +27,12 @@ proc mean_latency {sinks corner} {
     expr {$sum / $count}
 }
 
-# {gate tree_nets switched_sinks always_on_sinks}: the clock gate, the nets behind it, the flop clock pins
-# behind it and the clk_core flop clock pins ahead of it
+# {gate tree_nets switched_sinks always_on_sinks}: the domain's clock gate, the nets behind it, the flop
+# clock pins behind it and the clk_core flop clock pins ahead of it. The walk passes enable gates, so their
+# flops count with the domain of their gate and the nets behind them with the switched tree.
 proc clock_domains {} {
     set block [ord::get_db_block]
-    set gate [lindex [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }] 0]
+    set gate [domain_clock_gate]
     set tree_nets {}
     set switched_sinks {}
     set always_on_sinks {}
@@ -46,10 +47,14 @@ proc clock_domains {} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                set master_name [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV)} $master_name]} {
-                    lappend stack [[$inst findITerm Y] getNet]
-                } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master_name]} {
+                set pin [[$iterm getMTerm] getName]
+                if {[is_clock_repeater $inst]} {
+                    lappend stack [repeater_output $inst]
+                } elseif {[is_clock_gate $inst]} {
+                    if {$pin eq "CLK" && $inst ne $gate} {
+                        lappend stack [[$inst findITerm GCLK] getNet]
+                    }
+                } elseif {$pin eq "CLK"} {
                     lappend $sinks_name $iterm
                 }
             }

@@ -46,7 +46,7 @@ lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 # tree builder builds it on the macro pins alone. Without a limit on wire length its few levels lead the
 # switched flops by 20 to 30 ps at the fast corner (R17). Delay buffers at its root take back a larger lead.
 set gate_net [[$gate findITerm GCLK] getNet]
-set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] && [is_clock_repeater [$iterm getInst]] ? [$iterm getInst] : [continue]} }] 0]
 set branch_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]
 $branch_root setLocation {*}[$switched_root getLocation]
 $branch_root setPlacementStatus PLACED

@@ -1,5 +1,7 @@
 # Scan chain queries shared by stitching and the checks
 
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 # Scan cells and their scan pins. A flop with an asynchronous set or clear shifts through the multiplexer
 # in front of its D, so its scan input is that multiplexer's A2.
 proc scan_flops {} {
@@ -37,7 +39,9 @@ proc net_driver {net} {
     return "NULL"
 }
 
-# Clock source of a flop: the clock port, followed by /gated where an integrated clock gate lies between
+# Clock source of a flop: the clock port, followed by /gated where the domain's clock gate lies between.
+# Enable gates are passed without a mark, because shift opens them all and their flops then share the
+# clock of their neighbours.
 proc clock_source {flop} {
     set net [[$flop findITerm CLK] getNet]
     set gated ""
@@ -49,12 +53,13 @@ proc clock_source {flop} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[string match ICG* $master_name]} {
-            set gated /gated
+        if {[is_clock_gate $inst]} {
+            if {![is_enable_gate $inst]} {
+                set gated /gated
+            }
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|CLKBUF|HB|INV)} $master_name]} {
-            set net [[$inst findITerm A] getNet]
+        } elseif {[is_clock_repeater $inst]} {
+            set net [repeater_input $inst]
         } else {
             break
         }
@@ -83,7 +88,7 @@ proc synchronizer_second_stage {flop} {
 }
 
 # Chains by domain and clock: chain 0 the clk_pm flops, 1 to 3 the always-on clk_core flops,
-# 4 to 19 the switched flops behind the clock gate
+# 4 to 19 the switched flops behind the domain's clock gate, with or without an enable gate between
 set scan_chain_groups {
     {PD_AO clk_pm 0 0}
     {PD_AO clk_core 1 3}

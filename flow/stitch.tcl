@@ -10,6 +10,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Clock gates
+# Shift must open every gate: the domain's gate by scan_mode and each enable gate by scan_enable.
+set gate_faults [clock_gate_faults]
+if {[llength $gate_faults]} {
+    error "clock gates that shift would not open: [llength $gate_faults], [lrange $gate_faults 0 4]"
+}
+set enable_gates 0
+foreach inst [$block getInsts] {
+    incr enable_gates [is_enable_gate $inst]
+}
+puts "clock gates: domain gate [[domain_clock_gate] getName], $enable_gates enable gates"
+
 # Flops by chain group
 set members [dict create]
 set strays {}
@@ -153,11 +165,14 @@ set lockups 0
 dict for {chain flops} $chains {
     set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_clock ""
+    set previous_shift_clock ""
     foreach flop $flops {
         set clock_net [[$flop findITerm CLK] getNet]
+        set shift_clock [shift_clock_net $flop]
         # A flop behind another leaf of the clock than the one before gets a lockup latch, open while that
         # earlier clock is low, so the bit is held for half a cycle and skew between the leaves cannot race it.
-        if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+        # Leaves are compared ahead of the enable gates, which shift holds open.
+        if {$previous_shift_clock ne "" && $shift_clock ne $previous_shift_clock} {
             set latch [odb::dbInst_create $block $lockup_master [$flop getName]__lockup]
             $latch setLocation {*}[$flop getLocation]
             if {[$flop getGroup] ne "NULL"} {
@@ -175,6 +190,7 @@ dict for {chain flops} $chains {
         $scan_in connect $previous_net
         set previous_net [[$flop findITerm QN] getNet]
         set previous_clock $clock_net
+        set previous_shift_clock $shift_clock
     }
     set end_pin [chain_end_pin $chain]
     set end_inst [$end_pin getInst]

@@ -21,7 +21,7 @@ if {$switched eq "NULL"} {
 }
 
 proc is_buffer {inst} {
-    regexp {^(BUF|INV|HB|CLKBUF)} [[$inst getMaster] getName]
+    regexp {^(CK)?(BUF|INV|HB|CLKBUF)} [[$inst getMaster] getName]
 }
 
 proc inside_switched {inst} {
@@ -41,7 +41,11 @@ proc domain_of {inst} {
     expr {[$inst getGroup] eq $::switched ? "PD_SW" : "PD_AO"}
 }
 
-# Clock buffers, from the clock ports through buffers and clock gates. Those behind a gate belong to PD_SW.
+# Clock buffers and gates, from the clock ports through buffers and gates
+# The domain's gate is the one gate fed from the always-on tree whose output reaches PD_SW, and it must lie in
+# PD_AO. Enable gates behind it must lie in PD_SW, and an enable gate of the always-on tree in PD_AO. Buffers
+# take the domain of the tree they sit in.
+source $root/flow/clock_gates.tcl
 set faults {}
 set clock_domain [dict create]
 set stack {}
@@ -53,7 +57,8 @@ foreach port {clk_core clk_pm} {
     }
     lappend stack [list [$bterm getNet] PD_AO]
 }
-set gates 0
+set domain_gates 0
+set enable_gates 0
 while {[llength $stack]} {
     lassign [lindex $stack end] net domain
     set stack [lrange $stack 0 end-1]
@@ -62,19 +67,28 @@ while {[llength $stack]} {
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-            incr gates
-            if {[domain_of $inst] ne "PD_AO" || [inside_switched $inst]} {
-                lappend faults "clock gate [$inst getName] outside PD_AO"
+            set behind $domain
+            if {$domain eq "PD_AO" && [clock_gate_feeds_group $inst $switched]} {
+                incr domain_gates
+                set kind "domain clock gate"
+                set behind PD_SW
+            } else {
+                incr enable_gates
+                set kind "enable gate"
             }
-            lappend stack [list [[$inst findITerm GCLK] getNet] PD_SW]
+            if {[domain_of $inst] ne $domain || [inside_switched $inst] != ($domain eq "PD_SW")} {
+                lappend faults "$kind [$inst getName] of the $domain tree in [domain_of $inst],\
+                    placed [expr {[inside_switched $inst] ? {inside} : {outside}}] the switched region"
+            }
+            lappend stack [list [[$inst findITerm GCLK] getNet] $behind]
         } elseif {[is_buffer $inst] && ![dict exists $clock_domain [$inst getName]]} {
             dict set clock_domain [$inst getName] $domain
             lappend stack [list [[$inst findITerm Y] getNet] $domain]
         }
     }
 }
-if {$gates == 0} {
-    puts "FAIL domains: no clock gate found behind the clock ports"
+if {$domain_gates != 1} {
+    puts "FAIL domains: $domain_gates clock gates of the switched domain behind the clock ports, expected one"
     exit 1
 }
 
@@ -268,7 +282,7 @@ if {$checked(clamp) == 0} {
     exit 1
 }
 
-puts "checked $clock_count clock buffers and $other_count other buffers and inverters"
+puts "checked $clock_count clock buffers, one domain clock gate and $enable_gates enable gates, and $other_count other buffers and inverters"
 puts "wrong domain $wrong_domain, wrong region $wrong_region, wrong supply $wrong_supply"
 puts "checked the supply pins and rails of $checked(clamp) clamps, $checked(always-on) other always-on cells,\
     $checked(switched) switched cells and $checked(physical) taps and fill"

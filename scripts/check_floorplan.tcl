@@ -265,8 +265,9 @@ verdict [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] scan_flops \
 
 # Scan chains by domain and clock
 # Each chain runs from scan_in[i] to scan_out[i] with one domain and one clock source: chain 0 the clk_pm
-# flops, 1 to 3 the always-on clk_core flops, 4 to 19 the switched flops behind the clock gate. A chain
-# holds at most about 1,000 flops (taken as 1,200) and never ends on a synchronizer's first stage.
+# flops, 1 to 3 the always-on clk_core flops, 4 to 19 the switched flops behind the domain's clock gate,
+# those behind its enable gates included. A chain holds at most about 1,000 flops (taken as 1,200) and never
+# ends on a synchronizer's first stage.
 source $root/flow/scan_chains.tcl
 set chain_faults {}
 set lengths {}
@@ -301,6 +302,18 @@ if {$loose} {
     lappend chain_faults "$loose scan flops on no chain"
 }
 verdict [expr {[llength $chain_faults] == 0}] scan_chains "lengths $lengths, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+
+# Clock gates
+# Shift opens every gate: the domain's gate by scan_mode and each enable gate by scan_enable, neither inverted.
+if {[catch {clock_gate_faults} gate_faults]} {
+    set gate_faults [list $gate_faults]
+}
+set enable_gates 0
+foreach inst [$block getInsts] {
+    incr enable_gates [is_enable_gate $inst]
+}
+verdict [expr {[llength $gate_faults] == 0}] clock_gates \
+    "$enable_gates enable gates behind the domain's gate, [llength $gate_faults] faults [lrange $gate_faults 0 3]"
 
 # Routing layers
 # The flow's settings must keep signals and clocks on M1 to M7, and so must the limits that the database

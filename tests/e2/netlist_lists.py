@@ -9,6 +9,8 @@ from pathlib import Path
 SWITCHED = "u_switched"
 MACROS = {"fakeram_256x128": (256, "rd_out"), "fakeregfile_128x64": (128, "rdata_out")}
 STATE_CELLS = re.compile(r"^(DFF|SDF|DHL|DLL)")
+# A clock gate holds its enable in a latch, which the rail takes down with the flops
+GATE_CELLS = re.compile(r"^ICG")
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
 
@@ -190,7 +192,7 @@ def main():
         path = f"{scope}.{identifier(instance)}"
         if master in MACROS:
             memories.append((path, *MACROS[master]))
-        elif STATE_CELLS.match(master):
+        elif STATE_CELLS.match(master) or GATE_CELLS.match(master):
             state.append(f"{path}.kit_cell" if master in aliases else path)
     # The probe takes every net with a load on an always-on cell, every net driven by a switched cell named
     # outside u_switched, and every 500th of the others
