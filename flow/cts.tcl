@@ -137,6 +137,7 @@ connect_supplies $switched_boxes
 # Reports
 estimate_parasitics -placement
 stage_summary $stage_dir $l_core_area
+clock_summary $stage_dir
 report_clock_skew -digits 1 >> $stage_dir/skew.rpt
 
 write_db $stage_dir/$top.odb

@@ -16,6 +16,7 @@ check_placement -verbose
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_constraints_on_wires
 stage_summary $stage_dir $l_core_area
+clock_summary $stage_dir
 report_clock_skew -digits 1 > $stage_dir/skew.rpt
 report_clock_latency -digits 1 >> $stage_dir/skew.rpt
 

@@ -64,6 +64,7 @@ connect_supplies $switched_boxes
 # Reports
 estimate_parasitics -global_routing
 stage_summary $stage_dir $l_core_area
+clock_summary $stage_dir
 
 write_db $stage_dir/$top.odb
 write_def $stage_dir/$top.def
