@@ -10,7 +10,7 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
     check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault check-domains-fault \
-    check-supply-vias check-supply-vias-fault
+    check-domains-gate-fault check-supply-vias check-supply-vias-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -25,7 +25,7 @@ signoff-command: all
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
-    check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-route equiv \
+    check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-domains-gate-fault check-route equiv \
     check-supply-vias check-supply-vias-fault
 
 # Scan shift through every chain of the final netlist
@@ -126,6 +126,19 @@ check-supply-vias-fault: $(FINAL_DB)
 
 # Clock and repair buffers in their domains, and every cell on the rails of its supply
 check-final-domains: check-domains
+
+# Domains check on an enable gate of the switched tree taken out of PD_SW: it must fail on the gate's domain
+check-domains-gate-fault: $(FINAL_DB)
+	@mkdir -p $(OWN)/domains_gate_fault
+	env SOURCE_DB=$(abspath $(FINAL_DB)) BAD_DB=$(abspath $(OWN)/domains_gate_fault/$(TOP).odb) \
+	    $(PNR) tests/faults/make_gate_outside.tcl > $(OWN)/domains_gate_fault/make.log 2>&1
+	@if env STAGE_INPUT_DB=$(abspath $(OWN)/domains_gate_fault/$(TOP).odb) TOP=$(TOP) $(PNR) scripts/check_domains.tcl \
+	    > $(OWN)/domains_gate_fault/domains.log 2>&1; then \
+	    echo "DOMAINS GATE FAULT FAIL: the domains check passed an enable gate outside PD_SW"; exit 1; fi
+	@grep -m1 "enable gate .* of the PD_SW tree in PD_AO" $(OWN)/domains_gate_fault/domains.log \
+	    && grep -m1 "^FAIL domains" $(OWN)/domains_gate_fault/domains.log \
+	    || { echo "DOMAINS GATE FAULT FAIL: the domains check failed without naming the gate's domain"; exit 1; }
+	@echo "DOMAINS GATE FAULT PASS: the domains check fails on the enable gate outside PD_SW"
 
 # Domains check on a clamp moved onto a switched row: it must fail on the clamp's rail
 check-domains-fault: $(FINAL_DB)

@@ -137,6 +137,12 @@ share, the floorplan check, the route gate (36 of 36, clock slew at every
 pin of every clock net included) and the equivalence proof of the final
 netlist.
 
+The domains check also places every clock gate: the switched domain's own
+gate in `PD_AO`, and each enable gate in the domain of the tree it sits in.
+`make check-domains-gate-fault` takes the first enable gate of the switched
+tree out of `PD_SW` in a copy of the database, and the check must then name
+that gate.
+
 ## Release
 
 ### 1.0
