@@ -97,3 +97,43 @@ proc balance_always_on {gate switched_sinks always_on_sinks estimate} {
         estimate_parasitics -$estimate
     }
 }
+
+# Worst slew, rise or fall, at the loads of a net at a corner
+proc net_load_slew {net corner} {
+    set scene [sta::find_scene $corner]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set vertex [lindex [[get_pins [iterm_name $iterm]] vertices] end]
+        foreach edge {rise fall} {
+            set text [$vertex slew_scenes_string $edge [list $scene] max 0 3]
+            set worst [expr {max($worst, [lindex [split $text :] end])}]
+        }
+    }
+    return $worst
+}
+
+# Enable gates sized to their output nets
+# The tree builder holds its slew aim at register pins alone. A gate that drives the first buffers of its
+# subtree over a long wire came out at 68.6 ps at SS once extracted, where the estimate had kept it under
+# the aim. Each gate is taken up a size, keeping its threshold flavour, until every load of its output
+# is within the aim at the slow corner. The DC sizes come last, since their clock pins load the net ahead
+# 2.7 times as much.
+proc size_enable_gates {aim} {
+    global slow_corner
+    set block [ord::get_db_block]
+    set sizes {x1 x2 x3 x4 x5 x4DC x5p33DC x6p67DC x8DC}
+    set resized 0
+    foreach gate [$block getInsts] {
+        if {![is_enable_gate $gate]} continue
+        set net [[$gate findITerm GCLK] getNet]
+        while {[net_load_slew $net $slow_corner] > $aim} {
+            if {![regexp {^ICG(x[0-9p]+(DC)?)_(.*)$} [[$gate getMaster] getName] -> size dc flavour]} break
+            set index [lsearch $sizes $size]
+            if {$index < 0 || $index == [llength $sizes] - 1} break
+            replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells */ICG[lindex $sizes $index+1]_$flavour] 0]
+            incr resized
+        }
+    }
+    puts "size_enable_gates: $resized steps up"
+}

@@ -37,6 +37,11 @@ move_always_on_out $switched_boxes $always_on_boxes
 detailed_placement
 estimate_parasitics -placement
 
+# Enable gates sized to their output nets
+size_enable_gates $clock_gate_slew_aim
+detailed_placement
+estimate_parasitics -placement
+
 # Clock tree of both domains
 lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 

@@ -47,8 +47,10 @@ read_constraints_on_wires
 stage_summary $stage_dir $l_core_area
 file rename -force $stage_dir/summary.rpt $stage_dir/summary_routed.rpt
 
-# Always-on branch balanced again on the routes, then repair, legalized and rerouted where it changed cells
+# Enable gates sized again and the always-on branch balanced again on the routes, then repair, legalized and
+# rerouted where it changed cells
 global_route -start_incremental
+size_enable_gates $clock_gate_slew_aim
 lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 balance_always_on $gate $switched_sinks $always_on_sinks global_routing
 repair_design

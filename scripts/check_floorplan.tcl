@@ -313,7 +313,7 @@ foreach inst [$block getInsts] {
     incr enable_gates [is_enable_gate $inst]
 }
 verdict [expr {[llength $gate_faults] == 0}] clock_gates \
-    "$enable_gates enable gates behind the domain's gate, [llength $gate_faults] faults [lrange $gate_faults 0 3]"
+    "$enable_gates enable gates on scan_enable, the domain's gate on scan_mode, [llength $gate_faults] faults [lrange $gate_faults 0 3]"
 
 # Routing layers
 # The flow's settings must keep signals and clocks on M1 to M7, and so must the limits that the database

@@ -22,6 +22,9 @@ set clock_slew_aim 45
 set clock_buffer_distance 60
 set clock_max_skew 20
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+# An enable gate's output net is held below the registers' aim, because it is the long first net of the
+# gate's subtree. One such net read 64.8 ps on the global routes and 68.6 ps extracted, at SS.
+set clock_gate_slew_aim 40
 
 # Macro clock branch
 # The branch aims this far ahead of the switched flops at the fast corner. Delay buffers take back only a
