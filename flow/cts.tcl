@@ -37,6 +37,11 @@ move_always_on_out $switched_boxes $always_on_boxes
 detailed_placement
 estimate_parasitics -placement
 
+# Enable gates sized to their output nets
+size_enable_gates $clock_gate_slew_aim
+detailed_placement
+estimate_parasitics -placement
+
 # Clock tree of both domains
 lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 
@@ -46,7 +51,7 @@ lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 # tree builder builds it on the macro pins alone. Without a limit on wire length its few levels lead the
 # switched flops by 20 to 30 ps at the fast corner (R17). Delay buffers at its root take back a larger lead.
 set gate_net [[$gate findITerm GCLK] getNet]
-set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] && [is_clock_repeater [$iterm getInst]] ? [$iterm getInst] : [continue]} }] 0]
 set branch_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]
 $branch_root setLocation {*}[$switched_root getLocation]
 $branch_root setPlacementStatus PLACED
@@ -137,6 +142,7 @@ connect_supplies $switched_boxes
 # Reports
 estimate_parasitics -placement
 stage_summary $stage_dir $l_core_area
+clock_summary $stage_dir
 report_clock_skew -digits 1 >> $stage_dir/skew.rpt
 
 write_db $stage_dir/$top.odb
