@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags model bench signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -162,6 +162,12 @@ check-floorplan: $(FLOW)/stitch/$(TOP).odb
 check-route: $(FLOW)/final/$(TOP).odb
 	env STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) ROUTER_DRC=$(abspath $(FLOW)/eco/drc.rpt) TOP=$(TOP) \
 	    $(PNR) scripts/check_route.tcl
+
+# Window flag copies of the write path, each with a gate of its own, in the synthesized and final netlists
+check-window-flags: $(FLOW)/synth/$(TOP).synth.v
+	python3 scripts/window_flags.py $(FLOW)/synth/$(TOP).synth.v --need 8
+	@if [ -f $(FLOW)/final/$(TOP).v ]; then \
+	    python3 scripts/window_flags.py $(FLOW)/final/$(TOP).v --reference $(FLOW)/synth/$(TOP).synth.v --need 8; fi
 
 # Constraints and taps before routing
 signoff-early: $(FLOW)/place/$(TOP).odb
