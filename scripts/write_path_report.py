@@ -369,7 +369,17 @@ paths = [
     ("bank_line to bank write_data",
      "-from u_switched/u_write_path.bank_line* -to u_switched/u_bank_array.*write_data*/D"),
     ("write_data to bank wd_in", "-to u_switched/u_bank_array.g_bank*.u_sram.u_macro/wd_in*"),
+    ("to s2_lane_outside", "-to u_switched/u_write_path.s2_lane_outside*/D"),
+    ("to s2_mask_next_bits", "-to u_switched/u_write_path.s2_mask_next_bits*/D"),
+    ("to s2_mask_live", "-to u_switched/u_write_path.s2_mask_live*/D"),
+    ("to s2_written", "-to u_switched/u_write_path.s2_written*/D"),
+    ("to s2_merge_line", "-to u_switched/u_write_path.s2_merge_line*/D"),
 ]
+# Window paths through the flags, which all pass the kept high-distance compare
+window_families = ("s2_lane_kept", "s2_lane_outside", "s2_merge_banks", "s2_taken_banks", "s2_row_mask",
+                   "s2_mask_bits", "s2_mask_next_bits", "s2_written", "s2_merge_line")
+paths += [(f"flags to {family}", "-through [get_nets u_switched/u_write_path.high_zero]"
+           f" -to u_switched/u_write_path.{family}*/D") for family in window_families]
 # Derates as the constraints set them, then on the data paths alone, then none
 macros = "[get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]"
 derates = {
