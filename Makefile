@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -168,6 +168,12 @@ check-window-flags: $(FLOW)/synth/$(TOP).synth.v
 	python3 scripts/window_flags.py $(FLOW)/synth/$(TOP).synth.v --need 8
 	@if [ -f $(FLOW)/final/$(TOP).v ]; then \
 	    python3 scripts/window_flags.py $(FLOW)/final/$(TOP).v --reference $(FLOW)/synth/$(TOP).synth.v --need 8; fi
+
+# Worst setup slack of the window registers in the flow's timing; WINDOW_DB picks another final database
+WINDOW_DB ?= $(FLOW)/final/$(TOP).odb
+window-slack:
+	env STAGE_DIR=$(abspath $(dir $(WINDOW_DB))) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(WINDOW_DB)) \
+	    $(PNR) scripts/window_slack.tcl 2>&1 | grep -A13 "^family"
 
 # Constraints and taps before routing
 signoff-early: $(FLOW)/place/$(TOP).odb
