@@ -11,9 +11,9 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.odb .gds .upf .lef .v .pg.v) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).lib $(VIEWS)/$(TOP).$(corner).spef) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP).$(mode).sdc)
 READ_BACKS := $(VIEW_CHECKS)/lef.rpt $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/liberty_$(corner).rpt) \
-    $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/timing_$(mode).rpt)
+    $(foreach mode,$(VIEW_MODES),$(VIEW_CHECKS)/timing_$(mode).rpt) $(VIEW_CHECKS)/pg_netlist.rpt $(VIEW_CHECKS)/upf.rpt
 
-.PHONY: views
+.PHONY: views check-views-pg-fault check-views-upf-fault
 views: $(VIEWS)/readback.rpt
 
 # The model's constraints and the netlist's slack under them stay beside the views.
@@ -30,16 +30,18 @@ define run_view
 	    || { tail -20 $(VIEW_CHECKS)/$(1).log; rm -f $@; echo "views: $(1) failed"; exit 1; }
 endef
 
-# Routed database, GDS and power intent as they are
+# Routed database and GDS as they are
 $(VIEWS)/$(TOP).odb: $(FINAL).odb
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(TOP).upf: upf/$(TOP).upf
-	@mkdir -p $(@D)
-	cp $< $@
+
+# Power intent: the design's UPF, with the cells that layout added to a domain named in it
+$(VIEWS)/$(TOP).upf: $(FINAL).odb upf/$(TOP).upf flow/views/upf.tcl
+	$(call run_view,upf,$(PNR) flow/views/upf.tcl,VIEWS_INPUT_DB=$(abspath $(FINAL).odb) \
+	    VIEW_SOURCE_UPF=$(abspath upf/$(TOP).upf))
 
 # Abstract, netlists with and without supplies, and the port list that the abstract is held to
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v $(VIEW_CHECKS)/ports.txt &: $(FINAL).odb \
@@ -76,6 +78,44 @@ $(VIEW_CHECKS)/timing_%.rpt: $(VIEWS)/$(TOP).%.sdc $(VIEWS)/$(TOP).v \
         $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP).$(corner).spef) flow/views/check_timing.tcl $(KIT)
 	$(call run_view,check_timing_$*,$(TIMER) flow/views/check_timing.tcl,VIEW_SDC=$(abspath $<) \
 	    VIEW_REPORT=$(abspath $@) VIEW_CORNERS="$(call timing_corners,$*)")
+
+# Read-back of the power netlist against the UPF's domains, and of the UPF onto the power netlist, by the
+# layout tool
+POWER_READ := flow/views/power_intent.tcl $(KIT)
+$(VIEW_CHECKS)/pg_netlist.rpt: $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).upf \
+        flow/views/check_pg_netlist.tcl $(POWER_READ)
+	$(call run_view,check_pg_netlist,$(PNR) flow/views/check_pg_netlist.tcl)
+$(VIEW_CHECKS)/upf.rpt: $(VIEWS)/$(TOP).upf $(VIEWS)/$(TOP).pg.v flow/views/check_upf.tcl $(POWER_READ)
+	$(call run_view,check_upf,$(PNR) flow/views/check_upf.tcl)
+
+# Both read-backs on bad inputs: each target passes only when its read-back fails and names the fault. The
+# power netlist gets the first switched cell's power pin on VDD, and the UPF a switched domain of the data
+# banks alone.
+VIEW_FAULTS := $(FLOW)/views_faults
+check-views-pg-fault: $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).upf
+	@rm -rf $(VIEW_FAULTS)/pg
+	@mkdir -p $(VIEW_FAULTS)/pg
+	ln -s $(abspath $(VIEWS)/$(TOP).v) $(abspath $(VIEWS)/$(TOP).upf) $(VIEW_FAULTS)/pg/
+	python3 tests/faults/make_moved_supply_pin.py $(VIEWS)/$(TOP).pg.v $(VIEW_FAULTS)/pg/$(TOP).pg.v
+	@if env VIEWS_DIR=$(abspath $(VIEW_FAULTS)/pg) TOP=$(TOP) $(PNR) flow/views/check_pg_netlist.tcl \
+	    > $(VIEW_FAULTS)/pg/check.log 2>&1; then \
+	    echo "PG NETLIST FAULT FAIL: the read-back passed a switched cell on VDD"; exit 1; fi
+	@grep -m1 "^FAULT .* of PD_SW has its power pin VDD on VDD, not VDD_SW" $(VIEW_FAULTS)/pg/checks/pg_netlist.rpt \
+	    || { echo "PG NETLIST FAULT FAIL: the read-back failed without naming the cell"; exit 1; }
+	@echo "PG NETLIST FAULT PASS: the read-back fails on the switched cell on VDD"
+
+check-views-upf-fault: $(VIEWS)/$(TOP).pg.v $(VIEWS)/$(TOP).upf
+	@rm -rf $(VIEW_FAULTS)/upf
+	@mkdir -p $(VIEW_FAULTS)/upf
+	ln -s $(abspath $(VIEWS)/$(TOP).pg.v) $(VIEW_FAULTS)/upf/
+	python3 tests/faults/make_domain_elements.py --domain PD_SW --elements u_switched/u_bank_array \
+	    $(VIEWS)/$(TOP).upf $(VIEW_FAULTS)/upf/$(TOP).upf
+	@if env VIEWS_DIR=$(abspath $(VIEW_FAULTS)/upf) TOP=$(TOP) $(PNR) flow/views/check_upf.tcl \
+	    > $(VIEW_FAULTS)/upf/check.log 2>&1; then \
+	    echo "UPF FAULT FAIL: the read-back passed a switched domain of the data banks alone"; exit 1; fi
+	@grep -m1 "^FAULT domain PD_AO: [0-9]* cells not on VDD" $(VIEW_FAULTS)/upf/checks/upf.rpt \
+	    || { echo "UPF FAULT FAIL: the read-back failed without naming the cells off their domain's supply"; exit 1; }
+	@echo "UPF FAULT PASS: the read-back fails on the narrowed switched domain"
 
 # Every view present and read back
 $(VIEWS)/readback.rpt: $(VIEW_FILES) $(READ_BACKS)
