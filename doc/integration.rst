@@ -41,9 +41,16 @@ Hand-off views
        pins, and the model timed in a wrapper under the same constraints
        must give the netlist's worst setup and hold slack within 5 ps
    * - netlist
-     - routed Verilog, one without and one with supply pins, fill and taps
-       left out
+     - routed Verilog without supply pins, fill and taps left out
      - read by the timer with the SPEF and each mode's SDC
+   * - power netlist
+     - the same netlist with each cell's ``VDD`` and ``VSS`` pins connected
+       to ``VDD``, ``VDD_SW`` or ``VSS``
+     - read by the layout tool with the kit's LEFs and the UPF. It must hold
+       the same cells as the netlist without supplies. Every cell's power
+       and ground pins must be on the primary supplies of its domain in the
+       UPF. The domain is taken from the nearest element that encloses the
+       instance name, and is ``PD_AO`` where no element does
    * - SPEF
      - one for each corner, from the kit's extraction rules
      - every driver with a load must have parasitics, and every corner must
@@ -55,10 +62,18 @@ Hand-off views
        port budgets count from the register nearest the mean clock arrival
      - read by the timer with the netlist and SPEF
    * - UPF
-     - the block's power intent as it is: power domains ``PD_AO`` (top) and
-       ``PD_SW`` (``u_switched``), the three supplies, and the isolation
-       clamps already in the netlist
-     - not read back
+     - the block's power intent: power domains ``PD_AO`` (top) and ``PD_SW``
+       (``u_switched``), the three supplies, and the isolation clamps
+       already in the netlist. The buffers that layout adds in ``PD_SW``
+       (70 in R23) are named as further elements of ``PD_SW``
+     - read onto the power netlist by the layout tool (``read_upf``),
+       without a warning. Every element names cells. The supply ports are
+       the netlist's, and each domain's cells are exactly those on its
+       primary power net. There is no power switch or level shifter. Every
+       net from ``PD_SW`` into ``PD_AO`` enters a clamp of the isolation
+       strategy placed in ``PD_AO``, and the clamp's function gives 0 while
+       its enable is low. Every enable comes from always-on registers or
+       ports
    * - GDS
      - the routed block with the cells' and macros' layouts merged in
      - not read back here. It is a copy of the GDS that sign-off runs DRC
@@ -87,6 +102,12 @@ and connects its switch output to the block's ``VDD_SW`` pins. The UPF
 names the existing clamps as the isolation of ``PD_SW``, with the clamp value
 0 and the enable from the block's power controller, so that no tool inserts
 more. No state is retained while ``VDD_SW`` is off.
+
+The isolation signal is named in the UPF as ``switched_isolate_n``, the RTL
+name of the signal. Synthesis renames that net, so a low-power check of the
+netlist must find the clamps by their cell and location rather than by the
+signal's name. The 16 scan-out clamps take the signal ANDed with
+``scan_mode``, so they stay closed outside scan mode.
 
 Every output port is driven by always-on logic. The chip sees valid levels
 on all outputs in all power states and needs no isolation at the block.

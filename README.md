@@ -76,7 +76,8 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make all` | the final layout, its GDS, pictures and the bump feed points for IR analysis |
 | `make signoff` | everything above from a clean build, then the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, domains, vias between supply layers, each of E2, E3, domains and vias on its bad inputs, route gate and equivalence, on the final layout |
-| `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, UPF), each read back |
+| `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of each mode, UPF). All but the GDS are read back: the abstract by the layout tool, the Liberty models and the netlist with SPEF by the timer, the power netlist against the UPF's domains, and the UPF onto the power netlist (domains, supplies, no switch, isolation) by the layout tool |
+| `make check-views-pg-fault`, `make check-views-upf-fault` | the power netlist and UPF read-backs on their bad inputs (a switched cell's power pin on `VDD`, a switched domain of the data banks alone); each must fail |
 | `make check-route` | the route gate: macros, supplies, wiring, router markers, constraints and slack, held against `signoff/pending` |
 | `make equiv` | the final netlist proved equal to the RTL |
 | `make bench` | the testbench in the four-state simulator |
@@ -162,8 +163,9 @@ Closing timing on the new grid needed the slow-corner clock tree of R17,
 so 1.0.1 also carries the SDC's 60 ps clock-path limit. Its layout was made
 from a clean checkout of commit 557110f and signed off in R15 (SIGNOFF PASS,
 28 checks, own checks passing). The recorded figures are in commit 8518e3d.
-`make views` on the R15 build wrote every view and read each back (the
-Liberty models within 0.2 ps of the netlist at the port). The release bars
+`make views` on the R15 layout, rebuilt at commit 3a4e345, wrote every
+view and read each back, the power netlist and the UPF included (R23). The
+Liberty models came within 0.6 ps of the netlist at the port. The release bars
 were not run on R15.
 
 ### 1.1
@@ -207,6 +209,10 @@ byte for byte.
   synchronizers, and a changed gate ends it without an answer (exit 2)
   rather than with a counterexample;
 - 220 ends of the `VSS` pin rows of banks 2 and 8 overlap an M5 strap without a via, 31 nm wide where a cut needs 35 nm; the DRC deck and LVS passed on the grid (R15);
-- the hand-off power netlist and UPF are not read back, and the timing
-  models leave out the 5 ns bound and the hold exception on
-  `pm_sleep_ack`, which the hand-off SDC carries.
+- the timing models leave out the 5 ns bound and the hold exception on
+  `pm_sleep_ack`, which the hand-off SDC carries;
+- the UPF's isolation signal `switched_isolate_n` has no net of that name
+  in the netlist, so the UPF read-back traces the clamps' enables instead,
+  and the scan-out clamps take it ANDed with `scan_mode`, which the single
+  isolation strategy does not describe (R23);
+- `make views` does not read back the GDS.
