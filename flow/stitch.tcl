@@ -44,18 +44,44 @@ if {[llength $strays]} {
 
 # Serpentine order: bands from south to north, west to east in even bands and back in odd ones.
 # The position along the band is sorted first, and the band sort keeps that order within each band.
+proc serpentine {keyed band_height} {
+    set banded {}
+    foreach item $keyed {
+        lassign $item x y payload
+        set band [expr {int($y / $band_height)}]
+        lappend banded [list $band [expr {$band % 2 ? -$x : $x}] $payload]
+    }
+    set banded [lsort -integer -index 0 [lsort -real -index 1 $banded]]
+    return [lmap item $banded { lindex $item 2 }]
+}
+
+# The flops of one clock net stay together, in serpentine order, and the nets follow each other in
+# serpentine order of their centres. Shift paths between flops of different enable gates share little
+# clock path, so mixing them cost a hold buffer at most scan inputs.
 proc order_group {flops band_height} {
-    set keyed {}
     set dbu [[ord::get_db_block] getDefUnits]
+    set by_net [dict create]
     foreach flop $flops {
         set box [$flop getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set band [expr {int($y / $band_height)}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+        dict lappend by_net [[[$flop findITerm CLK] getNet] getName] [list $x $y $flop]
     }
-    set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-    set order [lmap item $keyed { lindex $item 2 }]
+    set centres {}
+    dict for {net items} $by_net {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach item $items {
+            set sum_x [expr {$sum_x + [lindex $item 0]}]
+            set sum_y [expr {$sum_y + [lindex $item 1]}]
+        }
+        set count [llength $items]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+    }
+    set order {}
+    foreach net [serpentine $centres $::scan_group_band_height] {
+        lappend order {*}[serpentine [dict get $by_net $net] $band_height]
+    }
 
     # A synchronizer's second stage follows its first, so the first stage's output feeds nothing else.
     set seconds [dict create]

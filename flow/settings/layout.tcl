@@ -3,6 +3,8 @@
 # Scan stitching
 # Chains follow a serpentine over horizontal bands, so each chain covers a few neighbouring bands.
 set scan_band_height 4.32
+# Each clock net's flops stay together, and the nets follow a coarser serpentine of their centres.
+set scan_group_band_height 25.92
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_inverter INVx3_ASAP7_75t_R
