@@ -108,9 +108,9 @@ foreach net_name {VDD_SW VSS} {
 puts "M8 bridges across the strip: $bridges"
 
 # One VSS mesh
-# VSS straps on the same track in two domains are joined over the gap at the domain edge, and every
-# crossing of two VSS layers gets its vias, so the always-on and switched parts of VSS form one mesh from
-# the rails to M9. Rails on a domain edge get the via stacks that the generator leaves out there.
+# VSS straps and M2 rails on the same track in two domains are joined over the gap at the domain edge,
+# and every crossing of two VSS layers gets its vias, so the always-on and switched parts of VSS form one
+# mesh from the rails to M9. Rails on a domain edge get the via stacks that the generator leaves out there.
 source $root/flow/supply_mesh.tcl
 
 # Macro straps
@@ -145,7 +145,19 @@ foreach net_name {VDD_SW VSS} {
 }
 
 set vss [$block findNet VSS]
-puts "VSS joins at domain edges: [join_collinear $vss {M5 M6 M7 M9} 6.0]"
+puts "VSS joins at domain edges: [join_collinear $vss {M2 M5 M6 M7 M9} 6.0]"
+
+# Rail ends
+# A rail piece between two macros, or between a macro and a domain edge, is fed only by the stacks on
+# it. In R15 the worst points of VDD_SW and VSS were clock buffers at the far end of such pieces, about
+# 4 um from their only stack, where the M1 and M2 rails carried half of the drop. Rail ends farther than
+# 1.35 um from a stack get an M5 strap beside them. At that distance a cell sees the rail resistance of one
+# midway between two stacks 5.4 um apart.
+foreach net_name {VDD_SW VSS VDD} {
+    lassign [add_rail_end_straps [$block findNet $net_name] 1.35] added blocked extended
+    puts "$net_name M5 straps added at rail ends: $added, without room: $blocked, M6 straps carried to them: $extended"
+}
+
 foreach net_name {VSS VDD VDD_SW} {
     set net [$block findNet $net_name]
     puts "$net_name straps carried across the crossings they end in: [end_on_crossings $net {M5 M6 M7 M8 M9}]"

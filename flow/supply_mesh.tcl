@@ -507,3 +507,168 @@ proc macro_box {master_name} {
     }
     lmap value $box { expr {$value / $dbu} }
 }
+
+# M5 straps of a net beside the rail ends that lie farther than a reach from the nearest via stack on
+# their rail. Rail pieces that stop at the same x on neighbouring rows share one strap, which is carried
+# on to the nearest M6 strap of the net above and below, so the via copying gives it stacks to the rails
+# and vias to M6. Where the net's M6 straps stop short of it, as at a domain edge, they are carried on
+# over it. A strap starts just inside the rail ends and moves inward until it clears every other supply
+# shape on M5.
+proc add_rail_end_straps {net reach} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDefUnits]
+    set m5 [$tech findLayer M5]
+    set m6_level [[$tech findLayer M6] getRoutingLevel]
+    set limit [expr {round($reach * $dbu)}]
+    set width [expr {round(0.12 * $dbu)}]
+    set spacing [expr {round(0.072 * $dbu) - 1}]
+    set inset [expr {round(0.1 * $dbu)}]
+    set step [expr {round(0.048 * $dbu)}]
+    set row_gap [expr {round(1.2 * $dbu)}]
+    set m6_reach [expr {round(5.4 * $dbu)}]
+
+    # Rail pieces, the via stacks on them, and the net's M6 straps
+    set rails {}
+    set stacks [dict create]
+    set m6_straps {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                if {[via_level $sbox] != 3} continue
+                lassign [$sbox getViaXY] x y
+                dict lappend stacks $y $x
+            } elseif {[[$sbox getTechLayer] getName] eq "M2" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            } elseif {[[$sbox getTechLayer] getRoutingLevel] == $m6_level} {
+                lappend m6_straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+
+    # Rail ends out of reach, by the x where they stop and the side the rail lies on
+    set ends [dict create]
+    foreach rail $rails {
+        lassign $rail x0 y0 x1 y1
+        set centre [expr {($y0 + $y1) / 2}]
+        set on_rail {}
+        if {[dict exists $stacks $centre]} {
+            foreach x [dict get $stacks $centre] {
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend on_rail $x
+                }
+            }
+        }
+        foreach {end inward} [list $x0 1 $x1 -1] {
+            set nearest [expr {$x1 - $x0}]
+            foreach x $on_rail {
+                set nearest [expr {min($nearest, abs($x - $end))}]
+            }
+            if {$nearest > $limit} {
+                dict lappend ends [list $end $inward] [list $y0 $y1]
+            }
+        }
+    }
+
+    set blockers [obstacles $block $m5 NULL]
+    set m6 [$tech findLayer M6]
+    set m6_blockers [obstacles $block $m6 $net]
+    # A shape exactly the spacing away is clear, so the test box stops one unit short of it
+    set m6_spacing [expr {round(0.096 * $dbu) - 1}]
+    set extended 0
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    set added 0
+    set blocked 0
+    dict for {key spans} $ends {
+        lassign $key end inward
+        set spans [lsort -integer -index 0 $spans]
+
+        # Neighbouring rows form one group
+        set groups {}
+        set group [lindex $spans 0]
+        foreach span [lrange $spans 1 end] {
+            lassign $span y0 y1
+            if {$y0 - [lindex $group 1] > $row_gap} {
+                lappend groups $group
+                set group $span
+            } else {
+                lset group 1 [expr {max([lindex $group 1], $y1)}]
+            }
+        }
+        lappend groups $group
+
+        foreach group $groups {
+            lassign $group bottom top
+            set placed 0
+            for {set shift $inset} {$shift + $width <= $limit} {incr shift $step} {
+                if {$inward > 0} {
+                    set x0 [expr {$end + $shift}]
+                } else {
+                    set x0 [expr {$end - $shift - $width}]
+                }
+                set x1 [expr {$x0 + $width}]
+
+                # Carried to the nearest M6 strap of the net above and below
+                set below {}
+                set above {}
+                foreach strap $m6_straps {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$sx0 > $x0 || $sx1 < $x1} continue
+                    if {$sy1 <= $bottom && $bottom - $sy0 <= $m6_reach && ($below eq {} || $sy0 > $below)} {
+                        set below $sy0
+                    }
+                    if {$sy0 >= $top && $sy1 - $top <= $m6_reach && ($above eq {} || $sy1 < $above)} {
+                        set above $sy1
+                    }
+                }
+                set low [expr {$below eq {} ? $bottom : $below}]
+                set high [expr {$above eq {} ? $top : $above}]
+                set reaches_m6 0
+                foreach strap $m6_straps {
+                    lassign $strap sx0 sy0 sx1 sy1
+                    if {$sx0 <= $x0 && $sx1 >= $x1 && $sy0 < $high && $sy1 > $low} {
+                        set reaches_m6 1
+                    }
+                }
+                set clearance [list [expr {$x0 - $spacing}] [expr {$low - $spacing}] [expr {$x1 + $spacing}] [expr {$high + $spacing}]]
+                if {[overlaps_any $clearance $blockers]} continue
+
+                # M6 straps that stop short of the strap are carried on over it where they can be
+                set carried {}
+                if {!$reaches_m6} {
+                    foreach strap $m6_straps {
+                        lassign $strap sx0 sy0 sx1 sy1
+                        if {$sy0 < $low || $sy1 > $high} continue
+                        if {$sx1 < $x0 && $x0 - $sx1 <= $m6_reach} {
+                            set piece [list $sx1 $sy0 $x1 $sy1]
+                        } elseif {$sx0 > $x1 && $sx0 - $x1 <= $m6_reach} {
+                            set piece [list $x0 $sy0 $sx0 $sy1]
+                        } else {
+                            continue
+                        }
+                        lassign $piece px0 py0 px1 py1
+                        if {![overlaps_any [list [expr {$px0 - $m6_spacing}] [expr {$py0 - $m6_spacing}] \
+                                [expr {$px1 + $m6_spacing}] [expr {$py1 + $m6_spacing}]] $m6_blockers]} {
+                            lappend carried $piece
+                        }
+                    }
+                    if {![llength $carried]} continue
+                }
+                foreach piece $carried {
+                    odb::dbSBox_create $swire $m6 {*}$piece STRIPE
+                    incr extended
+                }
+                odb::dbSBox_create $swire $m5 $x0 $low $x1 $high STRIPE
+                lappend blockers [list $x0 $low $x1 $high]
+                incr added
+                set placed 1
+                break
+            }
+            if {!$placed} {
+                incr blocked
+            }
+        }
+    }
+    return [list $added $blocked $extended]
+}
