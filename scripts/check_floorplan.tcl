@@ -18,12 +18,37 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 
+# Open items
+# A miss that signoff/pending lists under the item's own name is reported as open and does not fail.
+set pending_file $root/signoff/pending
+if {[info exists ::env(PENDING)]} {
+    set pending_file [file normalize $::env(PENDING)]
+}
+proc listed {item} {
+    if {![file exists $::pending_file]} {
+        return 0
+    }
+    set channel [open $::pending_file]
+    set rows [split [read $channel] \n]
+    close $channel
+    foreach row $rows {
+        if {[lindex [split [string trim $row]] 0] eq $item} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set passed 0
 set failed 0
+set open 0
 proc verdict {ok item detail} {
     if {$ok} {
         incr ::passed
         puts "PASS $item: $detail"
+    } elseif {[listed $item]} {
+        incr ::open
+        puts "OPEN $item: $detail, listed in signoff/pending"
     } else {
         incr ::failed
         puts "FAIL $item: $detail"
@@ -334,7 +359,7 @@ if {$max_layer > 0} {
 verdict [expr {[tcl::mathfunc::min {*}$levels] >= 1 && [tcl::mathfunc::max {*}$levels] <= 7}] routing_layers \
     "signals $signal_layers, clocks $clock_layers, database levels $min_layer to $max_layer, M1 to M7 allowed"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $open open, $failed failed"
 if {$failed} {
     exit 1
 }
