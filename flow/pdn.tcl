@@ -151,10 +151,10 @@ puts "VSS joins at domain edges: [join_collinear $vss {M2 M5 M6 M7 M9} 6.0]"
 # A rail piece between two macros, or between a macro and a domain edge, is fed only by the stacks on
 # it. In R15 the worst points of VDD_SW and VSS were clock buffers at the far end of such pieces, about
 # 4 um from their only stack, where the M1 and M2 rails carried half of the drop. Rail ends farther than
-# 1.35 um from a stack get an M5 strap beside them. At that distance a cell sees the rail resistance of one
-# midway between two stacks 5.4 um apart.
+# half the 5.4 um strap pitch from a stack get an M5 strap beside them. R20a gave nearer ends straps too,
+# which took a quarter more stacks on M3 to M5 and moved the worst drop of no rail by more than 0.1 point.
 foreach net_name {VDD_SW VSS VDD} {
-    lassign [add_rail_end_straps [$block findNet $net_name] 1.35] added blocked extended
+    lassign [add_rail_end_straps [$block findNet $net_name] 2.7] added blocked extended
     puts "$net_name M5 straps added at rail ends: $added, without room: $blocked, M6 straps carried to them: $extended"
 }
 
