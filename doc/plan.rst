@@ -881,17 +881,19 @@ their supply from ``VDD_SW``.
      - horizontal (cell rails)
      - 0.018
      - 0.54
-     - via stacks to M5 on rails at a domain edge
+     - via stacks to M5 on rails at a domain edge, ``VSS`` rails joined
+       across domain edges
    * - M5
      - vertical
      - 0.12
      - 5.4
-     - two more ``VDD_SW`` and ``VSS`` straps in each pitch over every macro
+     - two more ``VDD_SW`` and ``VSS`` straps in each pitch over every macro,
+       a strap beside rail ends far from a stack
    * - M6
      - horizontal
      - 0.288
      - 5.4
-     - doubled over the valid group
+     - doubled over the valid group, carried to the rail-end straps
    * - M7
      - vertical
      - 0.544
@@ -984,6 +986,21 @@ four or five straps and takes about 70 uA from each, which costs 0.4 mV in
 the via and under 0.1 mV along the 1.8 um of M4 between two straps. A bank's
 row meets nine straps at about 10 uA each. The pin side of the macros is
 then a few percent of the 15.1 mV, and the rest is left for the mesh.
+
+Rail ends
+~~~~~~~~~
+
+Rows stop at every macro's halo and at the domain edges, so many rail
+pieces are short. A 6 um piece in a bank channel meets one M5 strap of each
+rail, because the next one falls inside the halo, and a clock buffer at its
+other end then hangs on 4 um of M1 and M2 rail. In R15 those buffers were
+the worst points of both switched rails, with about half of their drop in
+the rails. Every rail end more than half the strap pitch (2.7 um) from a
+stack on its own rail therefore gets an M5 strap just inside it, which
+joins the rails to M6 through the copied stacks. Straps at the nearer ends
+as well took a quarter more stacks, and so more M3 to M5 tracks, without
+lowering the worst drop. The ``VSS`` rails of two domains are also joined
+over the 0.108 um gap between them. R20 gives the figures.
 
 Valid group
 ~~~~~~~~~~~
