@@ -258,6 +258,16 @@ otherwise. Hold is at the fast corner (FF).
      - 0
      - 68.0% of the L
      - 115,418
+   * - `R21 window stage selected by its flags in the last gate <r21_window_stage.rst>`_
+     - 5d646ab
+     - sign-off slack, electrical and bench; route gate not run
+     - +9.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+     - 113,284
    * - `R22 enable holds removed or gated in the RTL <r22_enable_holds.rst>`_
      - f996894
      - synthesis
