@@ -343,23 +343,75 @@ The port hash folds every output of every cycle, valid or not, so in the
 two-state simulator the locked tests see the same ports in every cycle before
 and after the change, also where a hold was removed.
 
+Layout
+------
+
+The layout scripts were taught the new gates in commits da7d0f1 and
+6ed932c: the domain gate is found by its place in the tree, enable gates
+are counted with their domain, macro taps never hang behind one, the
+domain check, E2 and the floorplan check know them, and each enable gate
+is sized until its output net is within 40 ps at SS. Both gated netlists
+then went through the whole flow on the unchanged synthesis settings and
+placement. Setup is the route gate's at SS, power the sign-off command's
+``power`` check at SS, split by ``scripts/power_groups.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - 009afb7 (45 gates)
+     - f996894 (117 gates)
+   * - Setup / hold, final (ps)
+     - +10.1 / +10.1
+     - -2.8 / +9.8
+     - -42.3 / +8.8
+   * - Placed cells, taps and fill left out
+     - 112,365
+     - 109,591
+     - 101,351
+   * - Clock slew at SS, worst pin (ps)
+     - 53.0
+     - 49.0
+     - 58.0
+   * - Enable setup at the gates, worst (ps)
+     - n/a
+     - +91.2
+     - +46.6
+   * - Flop clock arrival, every tenth flop (ps)
+     - 361 to 400
+     - 422 to 449
+     - 422 to 463
+   * - Power (mW): total, registers, clock with gates
+     - 249.7, 29.9, 14.2
+     - 235.3, 21.5, 11.5
+     - 232.0, 18.3, 11.2
+
+Power falls below release 1.0's 243.9 mW with either netlist, mostly in
+the registers. Setup did not close on f996894. Its misses sat in the
+write path (221 endpoints), the valid macros' data pins and the scanner,
+on a tree about 65 ps deeper than R15's. Splitting gates by location,
+moving gates to their flops' centre, leaf-level gates, other sink
+clusters, a post-route repair of the tree and other skew limits were
+tried there and were all worse or the same. The layout that release 1.1
+takes, with the write path change of R21, its own synthesis and placement
+settings and the stitching by clock net, is recorded in R24.
+
 Not checked
 -----------
 
-- No layout ran, so there are no figures of timing, clock slew, tree
-  latency, cells after repair or power yet. The layout scripts need to learn
-  the new gates as in R10 (stitching, scan enable trace, the domain gate
-  found by its loads), and R10's open points on the balance of gated
-  branches and the slew at gate clock pins apply.
-- The sign-off command's ``mutants`` were not run. An enable held high
-  loads its register on every cycle. For the gather's read gates and the
-  tracker's lookup and write-back gates that changes no port, since their
-  readers take the register only in the cycle after a load, so such a
-  mutant can only be replaced by the command's proof. For the tracker's
-  output gate it can change ``drain_tdata`` only while ``drain_tvalid`` is
-  low, and for the context table's end gates only after a start of the
-  context whose end update was staged last. The ``rst_sync`` term of the
-  output gate matters only to values before the first beat, which a
-  two-state run starts at zero.
-- Gate-level simulation, scan shift and E2 need the netlist of a layout and
-  were not run.
+- The layouts above ran the route gate, the domain, floorplan, E2 and
+  scan shift checks and equivalence, and the ``power`` check. Their other
+  sign-off checks were not run.
+- The sign-off command's ``mutants`` ran only on the RTL of release 1.1
+  (R24), where one survivor lies in this change, in the context table's end
+  update. An enable held high loads its register on every cycle. For the
+  gather's read gates and the tracker's lookup and write-back gates that
+  changes no port, since their readers take the register only in the cycle
+  after a load, so such a mutant can only be replaced by the command's
+  proof. For the tracker's output gate it can change ``drain_tdata`` only
+  while ``drain_tvalid`` is low, and for the context table's end gates only
+  after a start of the context whose end update was staged last. The
+  ``rst_sync`` term of the output gate matters only to values before the
+  first beat, which a two-state run starts at zero.
+- Gate-level simulation was not run on these two layouts.
