@@ -15,6 +15,10 @@ case that showed no fault is kept as well, with severity none and the reason
 in the fix column. The last column says whether the case is settled, and
 whether its run was made for this review or read from an earlier one.
 
+Rows 31 to 34 come from reading release 1.0.1's records against its
+sources, before the second round of release 1.1. The last column names the
+runs that settle each row.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -370,5 +374,58 @@ whether its run was made for this review or read from an earlier one.
        2.28%). Settled in R15, the sign-off of release 1.0.1 on the new grid: DRC deck
        3 of 3, LVS 7 of 7, IR 2.34% on ``VDD_SW``, and the supply via
        check passing (22 of 22).
+   * - 31
+     - The recovery trials of R19 changed settings (the placer's buffers, the
+       synthesis price, the tree's threshold and slew aim), not the causes
+       that R18 found. The window flags are formed at the context table and
+       cross about 100 um to 219 to 252 registers inside a stage whose logic
+       takes 392 to 430 ps, and none of R18's RTL fixes was tried.
+     - medium
+     - R18's first and third fixes are in the write path: each stage-2 input
+       is formed for both flag values and the flags select in the last gate,
+       with a copy of the flags' last gates for each register group (R21).
+       The byte test against the row boundary is made from the drain
+       pointer's low bits against constants (R24f). The stage is not split.
+     - R21: the window paths through the flags at +52.7 to +58.9 ps at
+       sign-off (R13: +8.4 to +20.8). R24: the last misses of the gated
+       layouts, on ``s2_merge_banks``, closed by R24f. R25: setup at sign-off
+       given in the Release section of the README.
+   * - 32
+     - 14,888 of 19,435 flops read their own value back through an INVx1 on
+       QN to hold, about 27,000 cells that serve only the enables, and the
+       block has one clock gate. R10's gates from synthesis do not show that
+       gates designed in the RTL cannot work.
+     - medium
+     - Each held register family was sorted by width, enable source and rate
+       at the workload (R22). 117 enable gates through ``rab_clock_gate`` on
+       wide groups with registered or early enables, test enable on
+       ``scan_enable``, and 1,438 holds removed where a valid qualifies the
+       data. The layout scripts and checks know any number of gates, and
+       the chains keep each gate's flops together (R24b).
+     - R22: bench, coverage, port hash, reset run and equivalence at
+       synthesis. R25: the whole sign-off and the own checks on the gated
+       layout, with cells, power and the enable setup at the gates in the
+       README.
+   * - 33
+     - The grid had no headroom: ``VDD_SW`` and ``VSS`` kept 0.4 and 0.1 mV
+       of their 15.1 mV limit in R15, and R19b and R19d failed ``VDD_SW``
+       at single clock buffers.
+     - high
+     - The worst points sat at the far ends of rail pieces that stop at a
+       halo or domain edge, 3.4 to 4.7 um from their only via stack, and the
+       ``VSS`` rails stopped short of the strip's rails. Every rail end more
+       than 2.7 um from a stack gets an M5 strap, and the ``VSS`` rails are
+       joined across domain edges (R20b).
+     - R20b: 0.84, 1.61 and 1.35% on ``VDD``, ``VDD_SW`` and ``VSS`` on R15's
+       netlist. R25: IR per rail on release 1.1's layout, DRC deck and LVS
+       on the new straps.
+   * - 34
+     - The power netlist and the UPF of the hand-off views were written but
+       never read back.
+     - low
+     - ``make views`` reads the power netlist with the UPF (every cell's
+       supplies against its domain) and the UPF onto the power netlist
+       (domains, supplies, isolation), each with a bad input target (R23).
+     - R23 on R15's layout. R25: ``make views`` on release 1.1's layout.
 
 No requirement was relaxed to close a finding.
