@@ -81,6 +81,21 @@ proc repair_round {round} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_round $round
 }
+
+# Routing cleanup
+# A detailed route ends after a fixed number of passes, and a further call goes on from where it stopped.
+# The last round can end with markers left, which the route gate does not accept.
+proc router_markers {} {
+    set channel [open $::stage_dir/drc.rpt]
+    set count [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    return $count
+}
+set cleanup_calls 4
+for {set call 1} {$call <= $cleanup_calls && [router_markers] > 0} {incr call} {
+    puts "routing cleanup $call: [router_markers] markers"
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 
 # Markers left by the route
