@@ -150,9 +150,9 @@ workload's power, which is 3% at 1.25 times that power. Drop in the package
 and the chip's bump distribution comes on top and is the chip's. The chip
 routes nothing over the L, whose M8 and M9 carry the block's power meshes.
 
-The figures below are from the sign-off run of the final layout, R15, at SS
-(0.63 V) over the workload, static, with ideal supplies at the bumps. The
-run at 1.25 times the workload was not repeated for R15. A static drop with
+The figures below are from the sign-off run of release 1.1's layout, R25,
+at SS (0.63 V) over the workload, static, with ideal supplies at the bumps.
+The run at 1.25 times the workload was not repeated for R25. A static drop with
 ideal supplies scales with the current, so the column gives the workload's
 figure times 1.25.
 
@@ -166,20 +166,19 @@ figure times 1.25.
      - Where
    * - ``VDD``
      - 64
-     - 0.94% (5.9 mV)
-     - 1.18% (7.4 mV)
-     - a flop of the ingress head, at (171.2, 162.8) um
+     - 1.04% (6.57 mV)
+     - 1.30% (8.2 mV)
+     - a leaf clock buffer of the always-on tree, at (173.2, 161.7) um
    * - ``VDD_SW``
      - 284
-     - 2.34% (14.7 mV)
-     - 2.92% (18.4 mV)
-     - a leaf clock buffer at the west edge of the switched region, at
-       (6.8, 60.2) um
+     - 1.57% (9.89 mV)
+     - 1.96% (12.4 mV)
+     - valid macro 0, at (183.3, 97.0) um
    * - ``VSS``
      - 412
-     - 2.38% (15.0 mV)
-     - 2.98% (18.8 mV)
-     - a leaf buffer of the macro clock branch, at (195.5, 67.0) um
+     - 1.44% (9.08 mV)
+     - 1.80% (11.4 mV)
+     - a leaf buffer of the macro clock branch, at (190.2, 67.0) um
 
 Clocks and resets
 -----------------

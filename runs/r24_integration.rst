@@ -88,3 +88,155 @@ the line position select. The carry chain and its fan-out tree leave the
 path, and the flow ended at +10.7 ps. The grid change itself moved the
 result by tens of picoseconds between R24b, R24d and R24e, through
 placement alone.
+
+Sign-off of release 1.1 (R25)
+-----------------------------
+
+R25 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+899e6cd, whose flow gave R24f's layout again, the same DEF byte for byte.
+The sign-off command passed 27 checks and failed ``rtl``: its RTL reader
+took ``u_bypass.entries`` and ``u_config.responses`` for memories with a
+write clock for each word, since each entry now has a clock gate of its
+own, and could not map them (``$mem_v2``). The equivalence check of the
+command (19,433 registers, 339 outputs) and the own proof of the final
+netlist passed. Every own check passed, and ``make views`` wrote and read
+back every view (the power netlist and the UPF included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R25, sign-off command)
+     - SS
+     - TT
+     - FF
+   * - Setup, functional and rail-off modes (ps)
+     - +11.4
+     - +71.2
+     - +91.8
+   * - Hold, every mode (ps)
+     - +24.9
+     - +14.2
+     - +8.8
+   * - Setup, shift mode (ps)
+     - +4,356.7
+     - +4,556.5
+     - +4,661.5
+   * - Clock slew, worst clock-net pin, route gate (ps)
+     - 58.1
+     - 53.2
+     - 51.4
+
+Static IR drop at the workload is 1.04% on ``VDD`` (6.57 mV), 1.57% on
+``VDD_SW`` (9.89 mV, at valid macro 0) and 1.44% on ``VSS`` (9.08 mV, at a
+leaf of the macro clock branch). The enable setup at the 117 gates is
++72.8 ps at worst, at the head gate of context 14, in the flow's final
+timing at SS. The gates sit 18.1 um from the centre of their flops on the
+mean, and their clock pins see 43.8 ps at most. SLVT is 20.58% of the
+cells, and the die is unchanged at 84,681 um2.
+
+Cells by kind, from ``scripts/cell_census.py`` on the final netlists (the
+census counts from the netlist, the flow's own figure from the database:
+112,365 and 93,772):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - R15
+     - R25
+   * - flops
+     - 19,435
+     - 19,432
+   * - enable holds (a cell on D that reads the flop's QN)
+     - 13,993
+     - 4,532
+   * - inverters on a flop output
+     - 12,935
+     - 5,761
+   * - other logic of synthesis
+     - 37,187
+     - 39,742
+   * - setup repair buffers
+     - 16,064
+     - 9,193
+   * - hold repair buffers
+     - 5,786
+     - 5,145
+   * - electrical repair buffers
+     - 1,166
+     - 4,087
+   * - repair remapping
+     - 4,477
+     - 2,872
+   * - clock tree buffers
+     - 634
+     - 2,242
+   * - clock gates
+     - 1
+     - 118
+   * - port buffers and scan cells of layout
+     - 716
+     - 687
+   * - total
+     - 112,394
+     - 93,811
+
+Power at the workload at SS, by group (``scripts/power_groups.py`` on the
+sign-off folder; R13 and R15 from record R19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - R13
+     - R15
+     - R25
+   * - registers
+     - 29.8
+     - 29.9
+     - 18.8
+   * - clock tree with its gates
+     - 10.3
+     - 14.2
+     - 11.5
+   * - combinational logic
+     - 13.9
+     - 15.1
+     - 13.9
+   * - repair buffers
+     - 15.0
+     - 15.5
+     - 11.8
+   * - macros (Liberty and stated) and port buffers
+     - 174.9
+     - 175.0
+     - 175.5
+   * - total
+     - 243.9
+     - 249.7
+     - 231.5
+
+The packed arrays (R25b)
+------------------------
+
+Written as packed arrays (c6dd865), the two registers are read by the
+command's RTL reader as flops. Their flop names changed, and with them the
+placement. That layout reached global route at -127.6 ps, and the
+routed repair's third round left 435 router markers and setup 148 ps short
+on bank 13's write data. The flow now calls the detailed router again while
+markers are left (bccdd0a), which took them to 81 and then 52, all in one
+spot near (218, 76) um, where they stayed. With no time left for another
+whole sign-off, release 1.1 keeps the unpacked arrays (9de4015), and the
+``rtl`` check stands open in ``signoff/pending``.
+
+Not checked
+-----------
+
+- The window flag check finds all eight copies of the flags in the
+  synthesized netlist of R25 but only four in the final one. The routed
+  repair rebuilt the lane copies and the next-flag copies of the heads and
+  banks. Timing met regardless, and the check is not one of the own checks.
+- The sign-off command's ``rtl`` check did not run to a verdict on R25.
+- The clock wire setting of the tree stage has no effect, and was left as it
+  is.
+- R25b's timing after the router's further calls was not read.
