@@ -196,8 +196,9 @@ above. The sign-off command failed one check, `rtl`, so release 1.1 is not
 signed off. The figures of R25 are recorded in `runs/signoff.csv`, and the
 later commits on main change only documents, the own census script and the
 routed repair's further router calls, which leave a route that ends clean
-unchanged. A clean clone of main ran `.ci/run` with an empty home folder;
-its final layout equals R25's byte for byte. `make views` on R25's layout
+unchanged. A clean clone of commit 1b5aadf ran `.ci/run` with an empty home
+folder and passed in 18 minutes, and its final layout equals R25's byte for
+byte. `make views` on R25's layout
 wrote every view and read each back. The release bars were not run, since a
 check is open.
 
