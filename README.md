@@ -217,7 +217,7 @@ project's own rows. Known weaknesses and checks that stand open:
   `u_bypass.entries` and `u_config.responses`, unpacked arrays whose
   entries each have a clock gate, which it takes for memories with a write
   clock per word. Written as packed arrays they read, but that layout (R25b)
-  ended with 52 router markers in one spot and was not signed off. The
+  ended with 52 router markers along one line and was not signed off. The
   command's equivalence check and the own proof pass on R25;
 - three mutants survive the locked testbench in the RTL of 1.1 (context
   table end update, scanner mask clear select, scan-out isolation), listed
