@@ -226,7 +226,8 @@ routed repair's third round left 435 router markers and setup 148 ps short
 on bank 13's write data. The flow now calls the detailed router again while
 markers are left (bccdd0a), which took them to 81 and then 52, where they
 stayed. They lie along x = 216 to 219 um from y = 63 to 116 um, mostly
-shorts on M6. Their cause was not looked into. With no time left for another
+shorts between signal nets on M6, which points at a crowded vertical
+channel in that placement. This was not looked into further. With no time left for another
 whole sign-off, release 1.1 keeps the unpacked arrays (9de4015), and the
 ``rtl`` check stands open in ``signoff/pending``.
 
