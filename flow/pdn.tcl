@@ -125,7 +125,10 @@ foreach net_name {VDD_SW VSS} {
 # M8 and M9 carry no signals, so over the switched region they take straps on the half-pitch tracks too,
 # which doubles the feed points under every bump. The eight valid macros draw about 14 mA each, 3.5
 # times the current density of the rest of the region, and the drop there was set by the path from their
-# M5 straps up to M8. The mesh over the group and its edge is doubled on M6 and M7 as well.
+# M5 straps up to M8. The mesh over the group and its edge is doubled on M7 as well. M6 is not doubled
+# there: it is the one horizontal signal layer across the group, and with twice the straps a third of its
+# tracks over the group went to supplies, where R25b's global routes overflowed and its crossing wires
+# took detours of up to 300 ps.
 foreach box $switched_boxes {
     foreach net_name {VDD_SW VSS} {
         set net [$block findNet $net_name]
@@ -139,7 +142,7 @@ set dense_box [list [expr {max($notch_core_x, $group_x0 - 8.0)}] [expr {max($ao_
     [expr {$group_x1 + 8.0}] [expr {min($notch_core_y, $group_y1 + 8.0)}]]
 foreach net_name {VDD_SW VSS} {
     set net [$block findNet $net_name]
-    foreach {layer shift} {M6 2.7 M7 5.4} {
+    foreach {layer shift} {M7 5.4} {
         puts "$net_name $layer straps added over the valid group: [add_region_straps $net $layer $dense_box $shift]"
     }
 }
