@@ -82,6 +82,54 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_round $round
 }
 
+# Long wires on late paths
+# Where M6 over the valid group is full, a route across the group can run on the thin lower layers, and
+# one wire alone then takes 300 ps: in R26a bank 13's read data reached the merge logic through single
+# wires of 350 and 328 ps, and the repair rounds neither buffered them (no sites over the group) nor
+# improved them. A wire on a path within the setup margin whose own delay exceeds long_wire_delay gets the
+# layers M6 and M7, whose resistance is a fraction of the lower layers', and is routed again. On R26a this
+# took those two paths from +1.3 and +9.0 ps to +184 and +205 ps, with no marker left.
+set long_wire_delay 100
+set long_wire_passes 2
+proc long_wires {slack_max delay_min} {
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 200 -endpoint_path_count 1] {
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && [get_property $pin direction] eq "input"} {
+                set delay [expr {$arrival - $previous}]
+                if {$delay > $delay_min} {
+                    dict set nets [get_full_name [get_nets -of_objects $pin]] $delay
+                }
+            }
+            set previous $arrival
+        }
+    }
+    return $nets
+}
+set report [open $stage_dir/long_wires.rpt w]
+for {set pass 1} {$pass <= $long_wire_passes} {incr pass} {
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    read_constraints_on_wires
+    set nets [long_wires $eco_setup_margin $long_wire_delay]
+    puts "long wires, pass $pass: [dict size $nets] on paths within $eco_setup_margin ps"
+    if {[dict size $nets] == 0} break
+    global_route -start_incremental
+    set_net_routing -layers M6-M7 [get_nets [dict keys $nets]]
+    dict for {name delay} $nets {
+        puts $report [format "pass %d  %-40s %7.1f ps" $pass $name $delay]
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+close $report
+
 # Routing cleanup
 # A detailed route ends after a fixed number of passes, and a further call goes on from where it stopped.
 # The last round can end with markers left, which the route gate does not accept.
