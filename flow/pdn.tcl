@@ -125,10 +125,11 @@ foreach net_name {VDD_SW VSS} {
 # M8 and M9 carry no signals, so over the switched region they take straps on the half-pitch tracks too,
 # which doubles the feed points under every bump. The eight valid macros draw about 14 mA each, 3.5
 # times the current density of the rest of the region, and the drop there was set by the path from their
-# M5 straps up to M8. The mesh over the group and its edge is doubled on M7 as well. M6 is not doubled
-# there: it is the one horizontal signal layer across the group, and with twice the straps a third of its
-# tracks over the group went to supplies, where R25b's global routes overflowed and its crossing wires
-# took detours of up to 300 ps.
+# M5 straps up to M8. The mesh over the group and its edge is doubled on M7 as well, and on M6 for
+# VDD_SW alone. M6 is the one horizontal signal layer across the group: with both nets doubled a third of
+# its tracks there went to supplies, where R25b's global routes overflowed and its crossing wires took
+# detours of up to 300 ps. Without any doubling on M6 (R26a) VDD_SW rose from 1.57 to 2.36% at the valid
+# macros, while VSS, which has more ways up, rose only from 1.44 to 1.63%.
 foreach box $switched_boxes {
     foreach net_name {VDD_SW VSS} {
         set net [$block findNet $net_name]
@@ -142,7 +143,8 @@ set dense_box [list [expr {max($notch_core_x, $group_x0 - 8.0)}] [expr {max($ao_
     [expr {$group_x1 + 8.0}] [expr {min($notch_core_y, $group_y1 + 8.0)}]]
 foreach net_name {VDD_SW VSS} {
     set net [$block findNet $net_name]
-    foreach {layer shift} {M7 5.4} {
+    set doubled [expr {$net_name eq "VDD_SW" ? {M6 2.7 M7 5.4} : {M7 5.4}}]
+    foreach {layer shift} $doubled {
         puts "$net_name $layer straps added over the valid group: [add_region_straps $net $layer $dense_box $shift]"
     }
 }
