@@ -78,6 +78,190 @@ proc repair_round {round} {
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 }
 
+# Pins over their slew limit in the extracted timing, by net: {net {pin slew limit}}. The report's lines
+# are read back, and a count that differs from the timer's own ends the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    set pins 0
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+            dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] [list $pin $slew $limit]
+            incr pins
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "slew report line not read: $line"
+        }
+    }
+    if {$pins != [sta::max_slew_violation_count]} {
+        error "slew report: $pins pins read, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $nets
+}
+
+# Clock nets over the slew limit
+# Repair leaves clock nets alone, so a tree net that the routes left over the SDC's 60 ps clock-path limit
+# stays so (R28: six nets of the east banks' gated trees at 61 to 73 ps, four of them already driven by
+# the largest buffer, with 30 to 54 fF of wire). Each such net is split: its loads fall into the two
+# groups around the two loads farthest apart, the driver keeps the group nearer to it, and a copy of the
+# driver beside it, on the same input, drives the other group. A copy at the far group's centre left the
+# shared input net long and took its slew to 82 ps (R28b). Both halves keep the driver's cell, so the
+# latency changes only by the lighter loads; the repair rounds below time the result.
+proc split_clock_net {net} {
+    global block
+    set dbu [$block getDefUnits]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+        error "clock net [$net getName]: no driver or fewer than two loads"
+    }
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input [$iterm getNet]
+            set input_pin [[$iterm getMTerm] getName]
+        }
+    }
+    if {$input eq ""} {
+        error "clock net [$net getName]: driver [$inst getName] has no input net"
+    }
+    # Two seeds: the load farthest from the driver, and the load farthest from that one
+    set points [dict create]
+    foreach iterm $loads {
+        dict set points $iterm [[$iterm getInst] getLocation]
+    }
+    set seed_a ""
+    set seed_b ""
+    set best -1
+    lassign [$inst getLocation] dx dy
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        set d [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$d > $best} { set best $d; set seed_a $iterm }
+    }
+    lassign [dict get $points $seed_a] ax ay
+    set best -1
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        set d [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$d > $best} { set best $d; set seed_b $iterm }
+    }
+    lassign [dict get $points $seed_b] bx by
+    set group_a {}
+    set group_b {}
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        if {abs($x - $ax) + abs($y - $ay) <= abs($x - $bx) + abs($y - $by)} {
+            lappend group_a $iterm
+        } else {
+            lappend group_b $iterm
+        }
+    }
+    # The copy takes the group whose centre lies farther from the driver
+    set far {}
+    set far_distance -1
+    foreach group [list $group_a $group_b] {
+        if {[llength $group] == 0} continue
+        set cx 0
+        set cy 0
+        foreach iterm $group {
+            lassign [dict get $points $iterm] x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set cx [expr {$cx / [llength $group]}]
+        set cy [expr {$cy / [llength $group]}]
+        set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$d > $far_distance} { set far_distance $d; set far $group; set far_x $cx; set far_y $cy }
+    }
+    if {[llength $far] == [llength $loads]} {
+        error "clock net [$net getName]: the loads do not split"
+    }
+    set name [$inst getName]_split
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set new_net [odb::dbNet_create $block [$net getName]_split]
+    $new_net setSigType CLOCK
+    [$copy findITerm $input_pin] connect $input
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $copy setOrient R0
+    $copy setLocation $dx $dy
+    $copy setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+    }
+    puts [format "clock net %s split: %d of %d loads, centred at (%.1f, %.1f) um, to %s" [$net getName] [llength $far] \
+        [llength $loads] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}] $name]
+    return [list $net $new_net $input $copy]
+}
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_constraints_on_wires
+# The route gate read up to 1.4 ps more at the final layout's clock pins than this stage's first
+# extraction (R28c), so nets are split from split_clock_slew on.
+set split_clock_slew 57.0
+proc clock_nets_over {limit} {
+    global block
+    set over [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            dict set over [$net getName] $worst
+        }
+    }
+    return $over
+}
+set split_nets {}
+set split_cells {}
+dict for {name worst} [clock_nets_over $split_clock_slew] {
+    set net [$block findNet $name]
+    puts [format "clock net %s at %.1f ps" $name $worst]
+    lassign [split_clock_net $net] old_net new_net input copy
+    lappend split_nets $old_net $new_net $input
+    lappend split_cells $copy
+}
+if {[llength $split_cells]} {
+    global_route -start_incremental
+    # Only the copies are legalized.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $split_cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    check_placement -verbose
+    connect_supplies $switched_boxes
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_round $round
 }
@@ -115,6 +299,13 @@ for {set pass 1} {$pass <= $long_wire_passes} {incr pass} {
     read_constraints_on_wires
     set nets [long_wires $eco_setup_margin $long_wire_delay]
     puts "long wires, pass $pass: [dict size $nets] on paths within $eco_setup_margin ps"
+    # A data net over its slew limit after the last round is taken too (R28: a scan wire detoured across
+    # the valid group, 476 ps against 320).
+    dict for {name violation} [slew_violators] {
+        if {[[$block findNet $name] getSigType] eq "CLOCK" || [string match clknet* $name]} continue
+        puts "long wires, pass $pass: $name over its slew limit: $violation"
+        dict set nets $name [lindex $violation 1]
+    }
     if {[dict size $nets] == 0} break
     global_route -start_incremental
     set_net_routing -layers M6-M7 [get_nets [dict keys $nets]]
