@@ -17,7 +17,8 @@ whether its run was made for this review or read from an earlier one.
 
 Rows 31 to 34 come from reading release 1.0.1's records against its
 sources, before the second round of release 1.1. The last column names the
-runs that settle each row.
+runs that settle each row. Row 35 comes from reading R25b, the first layout
+of the packed bypass and response arrays, against the design plan.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +389,8 @@ runs that settle each row.
        pointer's low bits against constants (R24f). The stage is not split.
      - R21: the window paths through the flags at +52.7 to +58.9 ps at
        sign-off (R13: +8.4 to +20.8). R24: the last misses of the gated
-       layouts, on ``s2_merge_banks``, closed by R24f. R25: setup at sign-off
-       given in the Release section of the README.
+       layouts, on ``s2_merge_banks``, closed by R24f. R25 and R29: setup
+       at sign-off given in the Release section of the README.
    * - 32
      - 14,888 of 19,435 flops read their own value back through an INVx1 on
        QN to hold, about 27,000 cells that serve only the enables, and the
@@ -403,9 +404,9 @@ runs that settle each row.
        data. The layout scripts and checks know any number of gates, and
        the chains keep each gate's flops together (R24b).
      - R22: bench, coverage, port hash, reset run and equivalence at
-       synthesis. R25: the whole sign-off and the own checks on the gated
-       layout, with cells, power and the enable setup at the gates in the
-       README.
+       synthesis. R25, and R29 for release 1.1's layout: the whole sign-off
+       and the own checks on the gated layout, with cells, power and the
+       enable setup at the gates in the README.
    * - 33
      - The grid had no headroom: ``VDD_SW`` and ``VSS`` kept 0.4 and 0.1 mV
        of their 15.1 mV limit in R15, and R19b and R19d failed ``VDD_SW``
@@ -417,8 +418,9 @@ runs that settle each row.
        than 2.7 um from a stack gets an M5 strap, and the ``VSS`` rails are
        joined across domain edges (R20b).
      - R20b: 0.84, 1.61 and 1.35% on ``VDD``, ``VDD_SW`` and ``VSS`` on R15's
-       netlist. R25: IR per rail on release 1.1's layout, DRC deck and LVS
-       on the new straps.
+       netlist. R25 and R29: IR per rail, DRC deck and LVS on the new
+       straps; R29 has M6 doubled over the valid group for ``VDD_SW`` alone
+       (row 35).
    * - 34
      - The power netlist and the UPF of the hand-off views were written but
        never read back.
@@ -426,6 +428,23 @@ runs that settle each row.
      - ``make views`` reads the power netlist with the UPF (every cell's
        supplies against its domain) and the UPF onto the power netlist
        (domains, supplies, isolation), each with a bad input target (R23).
-     - R23 on R15's layout. R25: ``make views`` on release 1.1's layout.
+     - R23 on R15's layout. R25 and R29: ``make views`` on release 1.1's
+       layouts.
+   * - 35
+     - The read and write registers of banks 12 to 15 stand west of the
+       valid group (medians at x = 129 to 161 um, the banks at 252 to 346
+       um, in R25 and R25b alike), so 256 wires of each of these banks cross
+       the valid macros, where M6 is the one horizontal signal layer. A new
+       draw of the placement (R25b) overflowed there, missed setup by 148 ps
+       through single wires of up to 297 ps and ended with router markers.
+     - medium
+     - M6 is no longer doubled over the group for ``VSS``, which gives back
+       half of the tracks that the doubling took (R26a, R26g), and the
+       routed repair moves any wire of more than 100 ps on a path within
+       its margin to M6 and M7 (R26f). Registers fixed beside their banks
+       cut the overflow but put the long wires on the write path's line
+       data (R26b, R26e), and were not adopted.
+     - R26: global route and routed repair of each trial, and the IR of
+       R26a and R26g. R28: the whole sign-off of the packed-array layout.
 
 No requirement was relaxed to close a finding.

@@ -150,9 +150,9 @@ workload's power, which is 3% at 1.25 times that power. Drop in the package
 and the chip's bump distribution comes on top and is the chip's. The chip
 routes nothing over the L, whose M8 and M9 carry the block's power meshes.
 
-The figures below are from the sign-off run of release 1.1's layout, R25,
+The figures below are from the sign-off run of release 1.1's layout, R29,
 at SS (0.63 V) over the workload, static, with ideal supplies at the bumps.
-The run at 1.25 times the workload was not repeated for R25. A static drop with
+The run at 1.25 times the workload was not repeated for R29. A static drop with
 ideal supplies scales with the current, so the column gives the workload's
 figure times 1.25.
 
@@ -166,19 +166,19 @@ figure times 1.25.
      - Where
    * - ``VDD``
      - 64
-     - 1.04% (6.57 mV)
-     - 1.30% (8.2 mV)
-     - a leaf clock buffer of the always-on tree, at (173.2, 161.7) um
+     - 0.87% (5.51 mV)
+     - 1.09% (6.9 mV)
+     - a leaf clock buffer of the always-on tree, at (173.7, 162.3) um
    * - ``VDD_SW``
      - 284
-     - 1.57% (9.89 mV)
-     - 1.96% (12.4 mV)
-     - valid macro 0, at (183.3, 97.0) um
+     - 1.76% (11.1 mV)
+     - 2.20% (13.9 mV)
+     - a leaf buffer of the macro clock branch, at (190.1, 112.1) um
    * - ``VSS``
      - 412
-     - 1.44% (9.08 mV)
-     - 1.80% (11.4 mV)
-     - a leaf buffer of the macro clock branch, at (190.2, 67.0) um
+     - 1.63% (10.3 mV)
+     - 2.04% (12.9 mV)
+     - valid macro 1, at (202.6, 96.6) um
 
 Clocks and resets
 -----------------

@@ -893,7 +893,8 @@ their supply from ``VDD_SW``.
      - horizontal
      - 0.288
      - 5.4
-     - doubled over the valid group, carried to the rail-end straps
+     - doubled over the valid group for ``VDD_SW``, carried to the
+       rail-end straps
    * - M7
      - vertical
      - 0.544
@@ -1009,8 +1010,12 @@ The eight valid macros draw 113 mA, almost a third of ``VDD_SW``, from a
 group of 59.4 by 78.2 um. That is 24 mA for each 1,000 um\ :sup:`2`,
 against 6.8 mA averaged over the switched region's 54,500 um\ :sup:`2`,
 three and a half times the density. Once ``VSS`` was one mesh, both switched
-rails still had their worst drop at the top of this group (R12a). M6 and M7
-are therefore doubled over the group and 8 um around it. M8 and M9 take
+rails still had their worst drop at the top of this group (R12a). M7 is
+therefore doubled over the group and 8 um around it, and M6 for ``VDD_SW``
+alone. M6 is the one horizontal signal layer over the macros, and the east
+banks' data crosses the group on it: with both rails doubled on M6 global
+route overflowed there (R25b), and with neither ``VDD_SW`` rose to 2.36%
+(R26a, record R26). M8 and M9 take
 straps on their half-pitch tracks over the whole switched region, which also
 doubles the M9 straps under every bump.
 

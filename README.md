@@ -12,59 +12,57 @@ handshake and a bypass running while reassembly is off.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.1 not signed off, one sign-off check open.** The whole
-sign-off of run R25 (commit 899e6cd, a clean checkout, `make signoff`)
-passed 27 checks and failed `rtl`, whose RTL reader cannot map two register
-arrays that now have a clock gate for each entry (see [Open
-items](#open-items)). Every own check passed on the same layout, and every
-release 1.1 target is met there. Release 1.0.1 (R15) stays the signed-off
-layout, and builds from its commit.
+**Status: release 1.1 signed off.** The whole sign-off of run R29
+(commit 7ebd3c2, a clean checkout, `make signoff`) ended in SIGNOFF PASS with 28 checks passed, and every own check passed on the same layout. Release 1.1
+is the layout of R29; release 1.0.1 (R15) stays buildable from its commit.
+See [Open items](#open-items) for what stays open.
 
 **RTL freeze.** The RTL and power intent were frozen at commit c0fdff2.
 Release 1.1 changed the RTL after the freeze for reasons from the records:
 the enable holds were the largest class of cells (records R16 and R10,
 changed in R22), and the window stage needed the placer's buffers (record
-R18, changed in R21 and R24f).
+R18, changed in R21 and R24f), and two register arrays were written as
+packed arrays so that the sign-off command's RTL reader maps them (R25,
+changed in R26).
 
 ## Targets and results
 
 Figures are from the sign-off command at SS (0.63 V, 100 C) with the
-kit's OCV unless stated. Each names its run (records in `runs/`). R25 is the
-sign-off run of commit 899e6cd, R15 that of release 1.0.1 and R13 that of
-release 1.0.
+kit's OCV unless stated. Each names its run (records in `runs/`). R29 is the
+sign-off run of commit 7ebd3c2 (release 1.1), R25 that of commit 899e6cd,
+R15 that of release 1.0.1 and R13 that of release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, functional and rail-off | 714 ps, and for release 1.1 no less than 1.0's +8.4 ps at SS | met, +11.4 ps at SS, +71.2 ps at TT, +91.8 ps at FF (1.0.1: +11.5 at SS) | R25 |
-| Hold, every mode and corner | 0 ps | met, +8.8 ps worst (FF), +14.2 ps at TT, +24.9 ps at SS | R25 |
-| Shift mode (10 ns) | setup and hold | met, +4,356.7 ps setup and +8.8 ps hold worst | R25 |
-| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R25 |
-| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R25 |
-| Clock slew, every pin of every clock net | 60 ps at every corner (SDC clock-path limit) | 58.1 ps at SS, 53.2 ps at TT, 51.4 ps at FF | R25, route gate |
-| Enable setup at the clock gates | 0 ps | +72.8 ps worst of 117 gates (flow's final timing at SS) | R25 |
-| SLVT share | at most 25% of cells | 20.58% | R25 own checks |
-| Static IR drop, `VDD` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.04% (6.57 mV) | R25 |
-| Static IR drop, `VDD_SW` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.57% (9.89 mV) | R25 |
-| Static IR drop, `VSS` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.44% (9.08 mV) | R25 |
-| Power at the workload | release 1.1: below 1.0's 243.9 mW at SS | met, 231.5 mW at SS (1.0.1: 249.7 mW) | R25 |
-| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R25 |
-| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R25 |
-| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R25 bench |
-| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R25 bench |
-| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R25 bench |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, and 18 of 20 in control | R25 |
-| Coverage | 90% of lines and branches | met, 100% and 100% with listed exclusions | R25 |
-| Placed cells | at most 160,000; release 1.1: at most 100,000 | met, 93,772 without taps and fill (1.0.1: 112,365), 71,678 synthesized | R25 |
+| `clk_core` setup, functional and rail-off | 714 ps, and for release 1.1 no less than 1.0's +8.4 ps at SS | met, +10.1 ps at SS, +70.0 ps at TT, +90.8 ps at FF (1.0.1: +11.5 at SS) | R29 |
+| Hold, every mode and corner | 0 ps | met, +8.3 ps worst (FF), +14.5 ps at TT, +23.2 ps at SS | R29 |
+| Shift mode (10 ns) | setup and hold | met, +4,353.4 ps setup and +8.3 ps hold worst | R29 |
+| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R29 |
+| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R29 |
+| Clock slew, every pin of every clock net | 60 ps at every corner (SDC clock-path limit) | 58.1 ps at SS, 53.5 ps at TT, 52.0 ps at FF | R29, route gate |
+| Enable setup at the clock gates | 0 ps | +68.0 ps worst of 117 gates (flow's final timing at SS) | R29 |
+| SLVT share | at most 25% of cells | 20.47% | R29 own checks |
+| Static IR drop, `VDD` | 2.4% at the workload, release 1.1 aims at 2.2% | 0.87% (5.51 mV) | R29 |
+| Static IR drop, `VDD_SW` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.76% (11.1 mV) | R29 |
+| Static IR drop, `VSS` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.63% (10.3 mV) | R29 |
+| Power at the workload | release 1.1: below 1.0's 243.9 mW at SS | met, 231.1 mW at SS (1.0.1: 249.7 mW) | R29 |
+| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R29 |
+| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R29 |
+| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R29 bench |
+| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R29 bench |
+| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R29 bench |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R29 |
+| Coverage | 90% of lines and branches | met, 100% and 100% with listed exclusions | R29 |
+| Placed cells | at most 160,000; release 1.1: at most 100,000 | met, 95,839 without taps and fill (1.0.1: 112,365), 71,678 synthesized | R29 |
 
 The planned size of about 80,000 cells was an estimate made before the
 first synthesis. Sixteen contexts is the smallest size the specification
-allows (record R01). Release 1.1 took the count from 112,365 to 93,772 and
-the power from 249.7 to 231.5 mW, mostly through clock gates designed in
-the RTL on wide register groups (R22): registers now draw 18.8 mW against
-29.9. Record R24 gives the cells by kind and the power by group against
-R13 and R15.
+allows (record R01). Release 1.1 took the count from 112,365 to 95,839
+and the power from 249.7 to 231.1 mW, mostly through clock gates designed
+in the RTL on wide register groups (R22): registers now draw 18.9 mW against
+29.9. Record R24 gives the cells by kind and the power by group of R25
+against R13 and R15, and record R26 to R29 those of R29.
 
-## Building
 ## Building
 
 The flow is driven by make. Every stage writes its own database under
@@ -123,21 +121,21 @@ E2 runs the final netlist through a power cycle in Icarus with every
 switched net unknown while off, and E3 checks that every net leaving the
 switched region passes a clamp. E2 takes its switched cells from the final
 database: the members of the `PD_SW` group, which must be exactly the cells
-with a signal pin on `VDD_SW` (78,881 in R25, 175 of them named outside
+with a signal pin on `VDD_SW` (80,387 in R29, 168 of them named outside
 `u_switched` by layout). The domains check holds every cell's supply pins
 to its domain and to the M1 rails under them, clamps included, and the
 supply via check finds every same-net overlap of adjacent grid layers that
 a cut fits in and fails where one has no via.
 
-Each of these was seen to fail on a bad input in R15, and again in R25: `make
+Each of these was seen to fail on a bad input in R15, and again in R25 and R29: `make
 check-e2-fault` turns the output valid clamp into an OR (E2 fails at cycle
 14 on an unknown `drain_tvalid`), `make check-e2-cells-fault` leaves the
 first switched cell named outside `u_switched` out of the list and out of
 the group in a copy of the database, `make check-e3-fault` removes a clamp,
 `make check-domains-fault` moves a clamp onto a switched row, and `make
 check-supply-vias-fault` removes one `VSS` via stack. The other own checks
-passed on R25: scan shift through all 20 chains, the four-state reset run,
-SLVT share (20.58%), the floorplan check (15 items, and the utilization at
+passed on R29: scan shift through all 20 chains, the four-state reset run,
+SLVT share (20.47%), the floorplan check (15 items, and the utilization at
 the floorplan listed as open), the route gate (36 of 36, clock slew at every
 pin of every clock net included) and the equivalence proof of the final
 netlist. The floorplan check reports an item listed under its own name in
@@ -189,45 +187,54 @@ in synthesis (R16) and drops the placer's planned buffers (R19b's setting,
 judged again at global route in R24). The hand-off views now read back the
 power netlist and the UPF too (R23).
 
-Its layout was made from a clean checkout of commit 899e6cd and judged in
-R25. It meets every target of 1.1: 93,772 placed cells, 231.5 mW at SS,
-+11.4 ps setup at SS, IR drop of at most 1.57%, and the rest as in the table
-above. The sign-off command failed one check, `rtl`, so release 1.1 is not
-signed off. The figures of R25 are recorded in `runs/signoff.csv`, and the
-later commits on main change only documents, the own census script and the
-routed repair's further router calls, which leave a route that ends clean
-unchanged. A clean clone of commit 1b5aadf ran `.ci/run` with an empty home
-folder and passed in 18 minutes, and its final layout equals R25's byte for
-byte. `make views` on R25's layout
-wrote every view and read each back. The release bars were not run, since a
-check is open.
+A first layout, made from a clean checkout of commit 899e6cd and judged in
+R25, met every target of 1.1, but the sign-off command's `rtl` check could
+not read two register arrays whose entries now each have a clock gate. Written
+as packed arrays they read, and their new layout was routed clean after three
+changes found at the causes (record R26 to R29): M6 doubled over the valid
+group for `VDD_SW` alone, which gives half of the supply's M6 tracks over the
+valid macros, the one horizontal layer there, back to the east banks' data
+(R26a, R26g); long wires on late paths
+and data nets over their slew limit moved to M6 and M7 in the routed repair
+(R26f, R28c); and clock nets near the slew limit split by a copy of their
+driver (R28c).
+
+Its layout was made from a clean checkout of commit 7ebd3c2 and judged in
+R29: SIGNOFF PASS with 28 checks passed, and every own check passed. It meets every target of 1.1: 95,839 placed cells, 231.1 mW at SS, +10.1 ps setup at SS, IR drop of at most 1.76%, clock slew of at most 58.1 ps, and the rest as in the table above. The figures of R29 are recorded in `runs/signoff.csv`,
+and the later commits on main change only documents. A clean clone of commit 7ebd3c2 ran `.ci/run` with an empty home folder and passed in 16 minutes, and its final layout equals R29's byte for byte.
+`make views` on R29's layout wrote every view and read each back, the power
+netlist and the UPF included, with the timing models within 0.4 ps of the
+netlist at the ports. The release bars were started on the R29 build at commit 06a481f
+(`signoff run --release`); their result is not recorded yet.
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 9b47d51 | R13, SIGNOFF PASS |
 | 1.0.1 | 557110f, figures in 8518e3d | R15, SIGNOFF PASS |
-| 1.1 | 899e6cd, figures and documents on main after it | R25, 27 checks passed, `rtl` failed |
+| 1.1 | 7ebd3c2, figures and documents on main after it | R29, SIGNOFF PASS, 28 checks |
 
 ## Open items
 
-`signoff/pending` lists the `rtl` check of the sign-off command and the
-project's own rows. Known weaknesses and checks that stand open:
+`signoff/pending` lists the project's own open rows. Known weaknesses and
+checks that stand open:
 
-- the sign-off command's `rtl` check stops in its RTL reader on
-  `u_bypass.entries` and `u_config.responses`, unpacked arrays whose
-  entries each have a clock gate, which it takes for memories with a write
-  clock per word. Written as packed arrays they read, but that layout (R25b)
-  ended with 52 router markers along one line and was not signed off. The
-  command's equivalence check and the own proof pass on R25;
-- three mutants survive the locked testbench in the RTL of 1.1 (context
-  table end update, scanner mask clear select, scan-out isolation), listed
-  to be tested once the testbench may change;
-- the window flag check finds four of the eight flag copies in R25's final
-  netlist, since the routed repair rebuilt the others;
+- setup keeps +10.1 ps at SS, and the gated clock tree sits 58.1 ps at its
+  worst pin against 60 ps;
+- three mutants that R25's draw found survive the locked testbench in the
+  RTL of 1.1 (context table end update, scanner mask clear select, scan-out
+  isolation); R29's draw did not pick them. They are listed to be tested
+  once the testbench may change;
+- the window flag check finds seven of the eight flag copies in R29's final
+  netlist, since the routed repair rebuilt the eighth;
 - the utilization at the floorplan is 59.8% against the 63% at which the
   outline was sized, since the gated netlist is smaller;
-- setup keeps +11.4 ps at SS, and the gated clock tree sits 58.1 ps at its
-  worst pin against 60 ps;
+- the east banks' read and write registers stand west of the valid group,
+  so their data crosses the group on M6 (design review row 35); registers
+  fixed beside the banks moved the long wires to the write path's line data
+  (R26b, R26e), and a write path change for it was not tried;
+- the clock net split in the routed repair changes its branches' latency by
+  the lighter load alone; that skew was judged only through the layout's
+  timing;
 - the sign-off command's slew check does not read the SDC's clock-path
   limit, so the 60 ps clock slew rests on the route gate;
 - the reset crossings behind each synchronizer's release flop, and the
@@ -245,7 +252,7 @@ project's own rows. Known weaknesses and checks that stand open:
 - the equivalence proof holds scan off and leaves the clock crossings to the
   synchronizers, and a changed gate ends it without an answer (exit 2)
   rather than with a counterexample;
-- 220 ends of the `VSS` pin rows of banks 2 and 8 overlap an M5 strap without a via, 31 nm wide where a cut needs 35 nm; the DRC deck and LVS passed on the grid (R25);
+- 220 ends of the `VSS` pin rows of banks 2 and 8 overlap an M5 strap without a via, 31 nm wide where a cut needs 35 nm; the DRC deck and LVS passed on the grid (R29, 220 such ends again);
 - the timing models leave out the 5 ns bound and the hold exception on
   `pm_sleep_ack`, which the hand-off SDC carries;
 - the UPF's isolation signal `switched_isolate_n` has no net of that name
