@@ -204,8 +204,9 @@ R29: SIGNOFF PASS with 28 checks passed, and every own check passed. It meets ev
 and the later commits on main change only documents. A clean clone of commit 7ebd3c2 ran `.ci/run` with an empty home folder and passed in 16 minutes, and its final layout equals R29's byte for byte.
 `make views` on R29's layout wrote every view and read each back, the power
 netlist and the UPF included, with the timing models within 0.4 ps of the
-netlist at the ports. The release bars were started on the R29 build at commit 06a481f
-(`signoff run --release`); their result is not recorded yet.
+netlist at the ports. The release bars were run with `signoff run --release` on the R29 build at
+commit 06a481f and ended in SIGNOFF PASS with 29 checks passed, the recorded
+figures among them (67 minutes).
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
