@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench check-ordering signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -200,6 +200,17 @@ bench:
 	@test -n "$(BENCH_FILES)" || { echo "bench: no testbench in tb/"; exit 1; }
 	$(SIM) -I tb -nospecify $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
 	    --top $(TOP)_tb --seed $(SIM_SEED)
+
+# Drain reads held against bank writes in flight, in the testbench runs on the RTL
+ORDERING := build/ordering
+ORDERING_TESTS ?= workload latency random power reset_core reset_pm reset_both config limits directed stream
+ordering_sim = $(SIM) -I tb -nospecify $(addprefix -v ,$(KIT_MODELS)) $(1) -f tb/bench.f -f tests/ordering/ordering.f \
+    --top $(TOP)_tb --seed $(SIM_SEED)
+
+check-ordering:
+	@test -n "$(BENCH_FILES)" || { echo "check-ordering: no testbench in tb/"; exit 1; }
+	ORDERING_SIM="$(call ordering_sim,$(RTL_FILES) $(MACRO_MODELS))" \
+	    tests/ordering/run_ordering.sh pass $(ORDERING)/rtl $(ORDERING_TESTS)
 
 FORCE:
 

@@ -1,0 +1,1 @@
+tests/ordering/rab_ordering_check.sv
