@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench check-ordering signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench check-ordering check-ordering-fault signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -211,6 +211,18 @@ check-ordering:
 	@test -n "$(BENCH_FILES)" || { echo "check-ordering: no testbench in tb/"; exit 1; }
 	ORDERING_SIM="$(call ordering_sim,$(RTL_FILES) $(MACRO_MODELS))" \
 	    tests/ordering/run_ordering.sh pass $(ORDERING)/rtl $(ORDERING_TESTS)
+
+# The same runs on RTL whose east banks (12 to 15) reach their macros ORDERING_LATE_STAGES edges late; the ordering assertion must fire
+ORDERING_LATE_STAGES ?= 1
+ORDERING_FAULT := $(ORDERING)/late_east_banks_$(ORDERING_LATE_STAGES)
+check-ordering-fault:
+	rm -rf $(ORDERING_FAULT)
+	mkdir -p $(ORDERING_FAULT)
+	cp -r rtl $(ORDERING_FAULT)/rtl
+	python3 tests/ordering/make_late_east_banks.py --stages $(ORDERING_LATE_STAGES) \
+	    rtl/rab_bank_array.sv $(ORDERING_FAULT)/rtl/rab_bank_array.sv
+	ORDERING_SIM="$(call ordering_sim,$(addprefix $(ORDERING_FAULT)/,$(RTL_FILES) $(MACRO_MODELS)))" \
+	    tests/ordering/run_ordering.sh fault $(ORDERING_FAULT)/run $(ORDERING_TESTS)
 
 FORCE:
 
