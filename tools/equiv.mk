@@ -72,3 +72,41 @@ equiv-fault: $(EQUIV_OUT)/ref/$(TOP).ref.v $(EQUIV_FINAL_NETLIST) $(EQUIV_STAGES
 	$(call equiv_job,fault,$(EQUIV_OUT)/fault_input/$(TOP).v,$(EQUIV_FAULT_WALL_S))
 	@case "$$(cat $(EQUIV_OUT)/fault/exit_code)" in 1|2) echo "equiv-fault: the changed netlist fails, as it should";; \
 	    *) echo "equiv-fault: the changed netlist was passed or the job could not run"; exit 1;; esac
+
+# Drain port, gated, against its enable-hold form
+# The port register is clocked through gates where the reference holds every flop with an enable, so the
+# proof shows that each gate closes exactly when the hold would keep its flops. The netlist is also proved
+# against the gated RTL, so the two RTL forms are equal through it.
+DRAIN_EQUIV := $(EQUIV_OUT)/drain_port
+DRAIN_HOLD := tests/drain_port_equiv/rab_drain_port_hold.sv
+DRAIN_GATED := rtl/rab_drain_port.sv rtl/rab_clock_gate.sv
+DRAIN_EQUIV_WALL_S ?= 120
+
+# $(call drain_equiv_job,GOLDEN,TOP): proves the gated netlist against $(DRAIN_EQUIV)/GOLDEN.ref.v
+define drain_equiv_job
+	@sed -e 's|@GOLDEN@|$(1)|g' -e 's|@GOLDEN_TOP@|$(2)|' -e 's|@LIBS@|$(EQUIV_LIB_LIST)|' \
+	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(DRAIN_EQUIV_WALL_S)|' -e 's|@RSS@|$(EQUIV_RSS_GB)|' \
+	    tools/equiv/drain_port_job.yaml.in > $(DRAIN_EQUIV)/$(1).yaml
+	@cd $$(readlink -f $(EQUIV_OUT)) && \
+	    { taskset -c $(EQUIV_CPUS) $(EQUIV) --config drain_port/$(1).yaml > drain_port/$(1).out 2>&1; \
+	      echo $$? > drain_port/$(1).exit; } && \
+	    { grep -h "Verdict" drain_port/$(1).out || tail -5 drain_port/$(1).out; }
+	@test "$$(cat $(DRAIN_EQUIV)/$(1).exit)" = 0 || { echo "equiv-drain-port: $(1) form not proved equal"; exit 1; }
+endef
+
+.PHONY: equiv-drain-port
+equiv-drain-port: $(DRAIN_HOLD) $(DRAIN_GATED) tools/equiv/drain_port_job.yaml.in
+	@rm -rf $(DRAIN_EQUIV)
+	@mkdir -p $(DRAIN_EQUIV)
+	@echo "equiv-drain-port: references and netlist, logs in $(DRAIN_EQUIV)"
+	@taskset -c $(EQUIV_CPUS) gatesyn ref --top rab_drain_port_hold $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --threads $(EQUIV_THREADS) -o $(abspath $(DRAIN_EQUIV))/hold.ref.v $(DRAIN_HOLD) \
+	    > $(DRAIN_EQUIV)/hold_ref.log 2>&1 || { tail -20 $(DRAIN_EQUIV)/hold_ref.log; exit 1; }
+	@taskset -c $(EQUIV_CPUS) gatesyn ref --top rab_drain_port $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --threads $(EQUIV_THREADS) -o $(abspath $(DRAIN_EQUIV))/gated_rtl.ref.v $(DRAIN_GATED) \
+	    > $(DRAIN_EQUIV)/gated_ref.log 2>&1 || { tail -20 $(DRAIN_EQUIV)/gated_ref.log; exit 1; }
+	@taskset -c $(EQUIV_CPUS) gatesyn --top rab_drain_port $(addprefix --lib ,$(EQUIV_LIBS)) --same-polarity \
+	    --threads $(EQUIV_THREADS) -o $(abspath $(DRAIN_EQUIV))/gated.v $(DRAIN_GATED) \
+	    > $(DRAIN_EQUIV)/gated_synth.log 2>&1 || { tail -20 $(DRAIN_EQUIV)/gated_synth.log; exit 1; }
+	$(call drain_equiv_job,hold,rab_drain_port_hold)
+	$(call drain_equiv_job,gated_rtl,rab_drain_port)
