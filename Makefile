@@ -198,8 +198,13 @@ model:
 # Testbench on the RTL
 bench:
 	@test -n "$(BENCH_FILES)" || { echo "bench: no testbench in tb/"; exit 1; }
+	@mkdir -p build/bench
 	$(SIM) -I tb -nospecify $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) \
-	    --top $(TOP)_tb --seed $(SIM_SEED)
+	    --top $(TOP)_tb --seed $(SIM_SEED) > build/bench/sim.log 2>&1 || { tail -20 build/bench/sim.log; exit 1; }
+	@grep "^BENCH" build/bench/sim.log
+	@# The simulator ends with status 0 after a failed test, so the verdict is read from the log.
+	@grep -qx "BENCH PASS" build/bench/sim.log && ! grep -q "BENCH FAIL" build/bench/sim.log \
+	    || { echo "bench: no BENCH PASS, or a BENCH FAIL, in build/bench/sim.log"; exit 1; }
 
 # Drain reads held against bank writes in flight, in the testbench runs on the RTL
 ORDERING := build/ordering
