@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack model bench signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census model bench signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -174,6 +174,14 @@ WINDOW_DB ?= $(FLOW)/final/$(TOP).odb
 window-slack:
 	env STAGE_DIR=$(abspath $(dir $(WINDOW_DB))) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(WINDOW_DB)) \
 	    $(PNR) scripts/window_slack.tcl 2>&1 | grep -A13 "^family"
+
+# Hold buffers of a final database by the family of the path each one serves; HOLD_DB picks another database
+HOLD_DB ?= $(FLOW)/final/$(TOP).odb
+HOLD_REPORT ?= $(FLOW)/final/hold_census.rpt
+hold-census:
+	@mkdir -p $(dir $(HOLD_REPORT))
+	env STAGE_DIR=$(abspath $(dir $(HOLD_REPORT))) TOP=$(TOP) STAGE_INPUT_DB=$(abspath $(HOLD_DB)) \
+	    HOLD_CENSUS=$(abspath $(HOLD_REPORT)) $(PNR) scripts/hold_census.tcl
 
 # Constraints and taps before routing
 signoff-early: $(FLOW)/place/$(TOP).odb

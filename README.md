@@ -80,6 +80,7 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make check-views-pg-fault`, `make check-views-upf-fault` | the power netlist and UPF read-backs on their bad inputs (a switched cell's power pin on `VDD`, a switched domain of the data banks alone); each must fail |
 | `make check-route` | the route gate: macros, supplies, wiring, router markers, constraints and slack, held against `signoff/pending` |
 | `make check-window-flags` | each of the eight copies of the write path's window flags has a driver of its own, in the synthesized and the final netlist |
+| `make hold-census` | the hold buffers of the final layout counted by the family of the hold path each one serves, with the slack each path would have without them (`HOLD_DB` picks another stage's database); fails when a buffer fits no family |
 | `make equiv` | the final netlist proved equal to the RTL |
 | `make bench` | the testbench in the four-state simulator |
 | `make bench-sizes` | the testbench at 64 and 80 contexts |
