@@ -39,14 +39,17 @@ foreach {group y} [list $upper_group $upper_y $lower_group $lower_y] {
     }
 }
 
-# East end: two pairs
-set east_x [expr {$core_x1 - $column_gap - 2 * $bank_pair_width - $column_gap}]
+# East group: two pairs just east of the strip
+# The valid group stands east of them, so the east banks' data reaches the bend without crossing the
+# valid macros, where M6 is the only free horizontal layer (R26). The valid rows are narrow and cross the
+# banks instead.
+set east_x [expr {$notch_core_x + $column_gap}]
 foreach {west east} $east_group column {0 1} {
     set x [expr {$east_x + ($bank_pair_width + $column_gap) * $column}]
     place_pair [lindex $banks $west] [lindex $banks $east] $x $lower_y $bank_width $macro_channel
 }
 
-# Valid macros: two rows of two pairs just south-east of the bend
+# Valid macros: two rows of two pairs against the east edge
 set valid_master [[ord::get_db] findMaster fakeregfile_128x64]
 set valid_width [expr {[$valid_master getWidth] / 1000.0}]
 set valid_height [expr {[$valid_master getHeight] / 1000.0}]
@@ -54,7 +57,8 @@ set valid_height [expr {[$valid_master getHeight] / 1000.0}]
 # thousands of markers there, so the pairs get 11 um.
 set valid_channel 11.0
 set valid_pair_width [expr {2 * $valid_width + $valid_channel}]
-set valid_x [expr {$notch_core_x + $macro_halo + 1.0}]
+set valid_group_width [expr {2 * $valid_pair_width + 2 * $macro_halo}]
+set valid_x [expr {$core_x1 - $macro_halo - 1.0 - $valid_group_width}]
 set valid_top_y [expr {$notch_core_y - $macro_halo - 1.0 - $valid_height}]
 
 # A valid macro's signal pins lie 0.024 um from supply pins on M4. A via dropped onto such a pin reaches
@@ -89,15 +93,16 @@ foreach {west east} $valids pair {0 1 2 3} {
 }
 
 # Keep-outs around the valid macros
-# Cells in the slots between the group and the strip, between the pairs' backs and above the top row can
-# reach the rest only over the macros, where M6 is the one free horizontal layer, so those slots stay
-# empty. The pin channels and the gap between the rows keep half their sites free for the pins' wires.
+# Cells in the slots between the group and the core's east edge, between the pairs' backs and above the
+# top row can reach the rest only over the macros, where M6 is the one free horizontal layer, so those
+# slots stay empty. The pin channels and the gap between the rows keep half their sites free for the
+# pins' wires.
 # Taps stand under these blockages, so they guide global placement alone, which removes them again.
 lassign [lindex $valid_boxes 0] group_x0 - - group_y1
 lassign [lindex $valid_boxes 3] - group_y0 group_x1 -
 lassign [lindex $valid_boxes 1] pair1_x0
 lassign [lindex $valid_boxes 0] - - pair0_x1
-create_blockage -region [list $notch_core_x $group_y0 $group_x0 $group_y1]
+create_blockage -region [list $group_x1 $group_y0 $core_x1 $group_y1]
 create_blockage -region [list $pair0_x1 $group_y0 $pair1_x0 $group_y1]
 create_blockage -region [list $group_x0 $group_y1 $group_x1 $notch_core_y]
 foreach box $valid_boxes {

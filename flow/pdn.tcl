@@ -125,11 +125,10 @@ foreach net_name {VDD_SW VSS} {
 # M8 and M9 carry no signals, so over the switched region they take straps on the half-pitch tracks too,
 # which doubles the feed points under every bump. The eight valid macros draw about 14 mA each, 3.5
 # times the current density of the rest of the region, and the drop there was set by the path from their
-# M5 straps up to M8. The mesh over the group and its edge is doubled on M7 as well, and on M6 for
-# VDD_SW alone. M6 is the one horizontal signal layer across the group: with both nets doubled a third of
-# its tracks there went to supplies, where R25b's global routes overflowed and its crossing wires took
-# detours of up to 300 ps. Without any doubling on M6 (R26a) VDD_SW rose from 1.57 to 2.36% at the valid
-# macros, while VSS, which has more ways up, rose only from 1.44 to 1.63%.
+# M5 straps up to M8, so the mesh over the group and its edge is doubled on M7. R29 doubled M6 for VDD_SW
+# as well, but M6 is the one horizontal signal layer over the macros, and with the group at the east edge
+# its feeders overflowed the global routes there (R30c). Without the M6 doubling VDD_SW read 1.96% at
+# the workload (R30m).
 foreach box $switched_boxes {
     foreach net_name {VDD_SW VSS} {
         set net [$block findNet $net_name]
@@ -140,13 +139,10 @@ foreach box $switched_boxes {
 }
 lassign [macro_box fakeregfile_128x64] group_x0 group_y0 group_x1 group_y1
 set dense_box [list [expr {max($notch_core_x, $group_x0 - 8.0)}] [expr {max($ao_band_y1, $group_y0 - 8.0)}] \
-    [expr {$group_x1 + 8.0}] [expr {min($notch_core_y, $group_y1 + 8.0)}]]
+    [expr {min($core_x1, $group_x1 + 8.0)}] [expr {min($notch_core_y, $group_y1 + 8.0)}]]
 foreach net_name {VDD_SW VSS} {
     set net [$block findNet $net_name]
-    set doubled [expr {$net_name eq "VDD_SW" ? {M6 2.7 M7 5.4} : {M7 5.4}}]
-    foreach {layer shift} $doubled {
-        puts "$net_name $layer straps added over the valid group: [add_region_straps $net $layer $dense_box $shift]"
-    }
+    puts "$net_name M7 straps added over the valid group: [add_region_straps $net M7 $dense_box 5.4]"
 }
 
 set vss [$block findNet VSS]
