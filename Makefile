@@ -70,7 +70,7 @@ $(FLOW)/pdn/$(TOP).odb: $(FLOW)/pdn/inputs.key
 pdn: $(FLOW)/pdn/$(TOP).odb
 
 # Placement
-$(FLOW)/place/inputs.key: $(FLOW)/pdn/$(TOP).odb flow/place.tcl $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+$(FLOW)/place/inputs.key: $(FLOW)/pdn/$(TOP).odb flow/place.tcl flow/settings/layout.tcl $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
 	$(call stage_key,$^,$(PNR_VERSION))
 $(FLOW)/place/$(TOP).odb: $(FLOW)/place/inputs.key
 	$(call run_stage,place,$(PNR) flow/place.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/pdn/$(TOP).odb))
@@ -106,7 +106,7 @@ $(FLOW)/droute/$(TOP).odb: $(FLOW)/droute/inputs.key
 droute: $(FLOW)/droute/$(TOP).odb
 
 # Timing repair on the routed design
-$(FLOW)/eco/inputs.key: $(FLOW)/droute/$(TOP).odb flow/eco.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+$(FLOW)/eco/inputs.key: $(FLOW)/droute/$(TOP).odb flow/eco.tcl flow/clock_tree.tcl flow/scan_chains.tcl $(LAYOUT) $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
 	$(call stage_key,$^,$(PNR_VERSION))
 $(FLOW)/eco/$(TOP).odb: $(FLOW)/eco/inputs.key
 	$(call run_stage,eco,$(PNR) flow/eco.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/droute/$(TOP).odb))

@@ -26,7 +26,7 @@ signoff-command: all
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
     check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-domains-gate-fault check-route equiv \
-    check-supply-vias check-supply-vias-fault
+    check-supply-vias check-supply-vias-fault check-window-flags
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)

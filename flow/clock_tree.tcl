@@ -137,3 +137,112 @@ proc size_enable_gates {aim} {
     }
     puts "size_enable_gates: $resized steps up"
 }
+
+# Clock net split
+# Repair leaves clock nets alone, so a tree net that the routes leave over the slew limit stays so (R28:
+# six nets of the east banks' gated trees at 61 to 73 ps, four of them already driven by the largest
+# buffer, with 30 to 54 fF of wire). Such a net is split: its loads fall into the two
+# groups around the two loads farthest apart, the driver keeps the group nearer to it, and a copy of the
+# driver beside it, on the same inputs, drives the other group. A copy at the far group's centre left the
+# shared input net long and took its slew to 82 ps (R28b). Both halves keep the driver's cell, so the
+# latency changes only by the lighter loads; the repair rounds below time the result.
+proc split_clock_net {net} {
+    global block
+    set dbu [$block getDefUnits]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+        error "clock net [$net getName]: no driver or fewer than two loads"
+    }
+    set inst [$driver getInst]
+    # The copy takes every input of the driver: an enable gate's copy needs its clock, enable and test enable.
+    set inputs [dict create]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set inputs [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    if {[dict size $inputs] == 0} {
+        error "clock net [$net getName]: driver [$inst getName] has no input net"
+    }
+    # Two seeds: the load farthest from the driver, and the load farthest from that one
+    set points [dict create]
+    foreach iterm $loads {
+        dict set points $iterm [[$iterm getInst] getLocation]
+    }
+    set seed_a ""
+    set seed_b ""
+    set best -1
+    lassign [$inst getLocation] dx dy
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        set d [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$d > $best} { set best $d; set seed_a $iterm }
+    }
+    lassign [dict get $points $seed_a] ax ay
+    set best -1
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        set d [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$d > $best} { set best $d; set seed_b $iterm }
+    }
+    lassign [dict get $points $seed_b] bx by
+    set group_a {}
+    set group_b {}
+    foreach iterm $loads {
+        lassign [dict get $points $iterm] x y
+        if {abs($x - $ax) + abs($y - $ay) <= abs($x - $bx) + abs($y - $by)} {
+            lappend group_a $iterm
+        } else {
+            lappend group_b $iterm
+        }
+    }
+    # The copy takes the group whose centre lies farther from the driver
+    set far {}
+    set far_distance -1
+    foreach group [list $group_a $group_b] {
+        if {[llength $group] == 0} continue
+        set cx 0
+        set cy 0
+        foreach iterm $group {
+            lassign [dict get $points $iterm] x y
+            set cx [expr {$cx + $x}]
+            set cy [expr {$cy + $y}]
+        }
+        set cx [expr {$cx / [llength $group]}]
+        set cy [expr {$cy / [llength $group]}]
+        set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        if {$d > $far_distance} { set far_distance $d; set far $group; set far_x $cx; set far_y $cy }
+    }
+    if {[llength $far] == [llength $loads]} {
+        error "clock net [$net getName]: the loads do not split"
+    }
+    set name [$inst getName]_split
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set new_net [odb::dbNet_create $block [$net getName]_split]
+    $new_net setSigType CLOCK
+    dict for {pin input} $inputs {
+        [$copy findITerm $pin] connect $input
+    }
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    $copy setOrient R0
+    $copy setLocation $dx $dy
+    $copy setPlacementStatus PLACED
+    if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+    }
+    puts [format "clock net %s split: %d of %d loads, centred at (%.1f, %.1f) um, to %s" [$net getName] [llength $far] \
+        [llength $loads] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}] $name]
+    return [list $net $new_net [dict values $inputs] $copy]
+}

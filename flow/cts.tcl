@@ -13,6 +13,33 @@ set always_on_boxes [list $ao_strip_box $ao_band_box]
 
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Enable gates beside their registers
+# The tree builder starts each gated subtree at its gate, and a gate that placement left up to 80 um from
+# its registers drove the subtree's first net over that length, at 64 to 70 ps of slew on the global
+# routes (R30). Each gate moves to the centre of the registers it clocks, and only the enable wire, with
+# 66 ps of setup to spare at the gates, grows.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![is_enable_gate $inst]} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+}
+puts "enable gates moved to their registers: $moved"
+move_always_on_out $switched_boxes $always_on_boxes
+detailed_placement
+estimate_parasitics -placement
+
 # Macro clock pins off the tree
 # The tree builder would balance the macros with the flops. They get a branch of their own below.
 set macro_pins {}
@@ -48,8 +75,10 @@ lassign [clock_domains] gate tree_nets switched_sinks always_on_sinks
 # Macro clock branch
 # The banks need 50 ps of hold at every input, so their clock pins take the clock ahead of the flops that
 # launch into them. The branch starts beside the switched tree's root, on the clock gate's output, and the
-# tree builder builds it on the macro pins alone. Without a limit on wire length its few levels lead the
-# switched flops by 20 to 30 ps at the fast corner (R17). Delay buffers at its root take back a larger lead.
+# tree builder builds it on the macro pins alone. Without a limit on wire length its few levels led the
+# switched flops by 20 to 30 ps at the fast corner (R17), but with the valid group at the east edge its
+# longest nets reached 70 to 102 ps of slew on the global routes (R30), so the branch keeps the tree's
+# buffer distance too. Delay buffers at its root take back a larger lead.
 set gate_net [[$gate findITerm GCLK] getNet]
 set switched_root [lindex [lmap iterm [$gate_net getITerms] { expr {[$iterm isInputSignal] && [is_clock_repeater [$iterm getInst]] ? [$iterm getInst] : [continue]} }] 0]
 set branch_root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] macro_clock_root]
@@ -65,7 +94,7 @@ foreach iterm $macro_pins {
 }
 detailed_placement
 clock_tree_synthesis -clk_nets [$branch_net getName] -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_slew $clock_slew_aim
+    -max_slew $clock_slew_aim -distance_between_buffers $clock_buffer_distance
 report_cts -out_file $stage_dir/cts_macro.rpt
 assign_new_cells
 move_always_on_out $switched_boxes $always_on_boxes
@@ -131,11 +160,11 @@ repair_timing -setup -setup_margin 0
 assign_new_cells
 move_always_on_out $switched_boxes $always_on_boxes
 detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-assign_new_cells
-move_always_on_out $switched_boxes $always_on_boxes
-detailed_placement
+
+# Hold waits for the routed design
+# The placement and global-route estimates put the banks' clock pins up to 35 ps later than extraction
+# does, and hold repair on them inserted most of R29's 6,026 hold buffers where the extracted timing
+# needed none. Hold is repaired once, in the repair on the routed design.
 check_placement -verbose
 connect_supplies $switched_boxes
 

@@ -141,3 +141,24 @@ proc move_always_on_out {switched_boxes always_on_boxes} {
     }
     puts "move_always_on_out: $moved always-on cells moved out of PD_SW"
 }
+
+# Macro clock lead ahead of the tree
+# The clock tree stage gives the macros a branch of their own that leads the flops by the given lead, so
+# the ideal clocks of placement and stitching take that lead at the macros' clock pins. Without it the
+# stitch stage's repair padded 1,158 bank inputs against a hold miss of 5 ps that the branch removes (R30k).
+proc lead_macro_clocks {lead} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    if {[llength $pins] != 32} {
+        error "macro clock pins: [llength $pins] found, not 32"
+    }
+    set_clock_latency [expr {-$lead}] $pins
+    puts "macro clock pins led by $lead ps: [llength $pins]"
+}

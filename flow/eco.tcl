@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source $root/flow/geometry.tcl
 source $root/flow/domains.tcl
 source $root/flow/scan_chains.tcl
+source $root/flow/clock_tree.tcl
 source $root/flow/settings/layout.tcl
 source $root/flow/report.tcl
 set block [ord::get_db_block]
@@ -33,7 +34,10 @@ proc repair_round {round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    # A hook may add the layout tool's own options to hold repair
+    set ::hold_repair_options {}
+    stage_hook hold_repair
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
     assign_new_cells
     move_always_on_out $switched_boxes $always_on_boxes
 
@@ -100,113 +104,6 @@ proc slew_violators {} {
     return $nets
 }
 
-# Clock nets over the slew limit
-# Repair leaves clock nets alone, so a tree net that the routes left over the SDC's 60 ps clock-path limit
-# stays so (R28: six nets of the east banks' gated trees at 61 to 73 ps, four of them already driven by
-# the largest buffer, with 30 to 54 fF of wire). Each such net is split: its loads fall into the two
-# groups around the two loads farthest apart, the driver keeps the group nearer to it, and a copy of the
-# driver beside it, on the same input, drives the other group. A copy at the far group's centre left the
-# shared input net long and took its slew to 82 ps (R28b). Both halves keep the driver's cell, so the
-# latency changes only by the lighter loads; the repair rounds below time the result.
-proc split_clock_net {net} {
-    global block
-    set dbu [$block getDefUnits]
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    if {$driver eq "" || [llength $loads] < 2} {
-        error "clock net [$net getName]: no driver or fewer than two loads"
-    }
-    set inst [$driver getInst]
-    set input ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input [$iterm getNet]
-            set input_pin [[$iterm getMTerm] getName]
-        }
-    }
-    if {$input eq ""} {
-        error "clock net [$net getName]: driver [$inst getName] has no input net"
-    }
-    # Two seeds: the load farthest from the driver, and the load farthest from that one
-    set points [dict create]
-    foreach iterm $loads {
-        dict set points $iterm [[$iterm getInst] getLocation]
-    }
-    set seed_a ""
-    set seed_b ""
-    set best -1
-    lassign [$inst getLocation] dx dy
-    foreach iterm $loads {
-        lassign [dict get $points $iterm] x y
-        set d [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$d > $best} { set best $d; set seed_a $iterm }
-    }
-    lassign [dict get $points $seed_a] ax ay
-    set best -1
-    foreach iterm $loads {
-        lassign [dict get $points $iterm] x y
-        set d [expr {abs($x - $ax) + abs($y - $ay)}]
-        if {$d > $best} { set best $d; set seed_b $iterm }
-    }
-    lassign [dict get $points $seed_b] bx by
-    set group_a {}
-    set group_b {}
-    foreach iterm $loads {
-        lassign [dict get $points $iterm] x y
-        if {abs($x - $ax) + abs($y - $ay) <= abs($x - $bx) + abs($y - $by)} {
-            lappend group_a $iterm
-        } else {
-            lappend group_b $iterm
-        }
-    }
-    # The copy takes the group whose centre lies farther from the driver
-    set far {}
-    set far_distance -1
-    foreach group [list $group_a $group_b] {
-        if {[llength $group] == 0} continue
-        set cx 0
-        set cy 0
-        foreach iterm $group {
-            lassign [dict get $points $iterm] x y
-            set cx [expr {$cx + $x}]
-            set cy [expr {$cy + $y}]
-        }
-        set cx [expr {$cx / [llength $group]}]
-        set cy [expr {$cy / [llength $group]}]
-        set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
-        if {$d > $far_distance} { set far_distance $d; set far $group; set far_x $cx; set far_y $cy }
-    }
-    if {[llength $far] == [llength $loads]} {
-        error "clock net [$net getName]: the loads do not split"
-    }
-    set name [$inst getName]_split
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set new_net [odb::dbNet_create $block [$net getName]_split]
-    $new_net setSigType CLOCK
-    [$copy findITerm $input_pin] connect $input
-    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $new_net
-    }
-    $copy setOrient R0
-    $copy setLocation $dx $dy
-    $copy setPlacementStatus PLACED
-    if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] addInst $copy
-    }
-    puts [format "clock net %s split: %d of %d loads, centred at (%.1f, %.1f) um, to %s" [$net getName] [llength $far] \
-        [llength $loads] [expr {$far_x / double($dbu)}] [expr {$far_y / double($dbu)}] $name]
-    return [list $net $new_net $input $copy]
-}
-
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_constraints_on_wires
 # The route gate read up to 1.4 ps more at the final layout's clock pins than this stage's first
@@ -232,9 +129,14 @@ set split_nets {}
 set split_cells {}
 dict for {name worst} [clock_nets_over $split_clock_slew] {
     set net [$block findNet $name]
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$driver eq "" || [is_clock_gate $driver]} {
+        puts [format "clock net %s at %.1f ps, driven by a clock gate, left whole" $name $worst]
+        continue
+    }
     puts [format "clock net %s at %.1f ps" $name $worst]
-    lassign [split_clock_net $net] old_net new_net input copy
-    lappend split_nets $old_net $new_net $input
+    lassign [split_clock_net $net] old_net new_net inputs copy
+    lappend split_nets $old_net $new_net {*}$inputs
     lappend split_cells $copy
 }
 if {[llength $split_cells]} {
@@ -259,6 +161,153 @@ if {[llength $split_cells]} {
     global_route -end_incremental
     check_placement -verbose
     connect_supplies $switched_boxes
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+}
+
+# Hold buffers beyond the margin
+# Hold repair at the clock tree and global route stages works from estimated clock arrivals, which put a
+# bank's clock pin up to 35 ps later than extraction does, and it keeps slack in hand beyond its margin.
+# On R29 about three quarters of the hold buffers were no longer needed at the extracted timing. Each hold
+# buffer is taken out where the worst hold path through it keeps the margin and a guard without it. Paths
+# through a chain of hold buffers count the delay of every buffer taken from that chain. The repair rounds
+# below time the result and repair what falls short.
+set hold_guard 3.0
+proc hold_buffer_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc hold_buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set hold_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+        dict set hold_buffers [$inst getName] $inst
+    }
+}
+set candidates {}
+set no_path 0
+dict for {name inst} $hold_buffers {
+    set output [iterm_name [hold_buffer_output $inst]]
+    set input [iterm_name [hold_buffer_input $inst]]
+    # Each corner's worst path through the buffer, with the buffer's delay on it
+    set budget ""
+    set delay 0.0
+    foreach corner [list $slow_corner $fast_corner] {
+        set path [lindex [find_timing_paths -path_delay min -through [get_pins $output] -scenes $corner] 0]
+        if {$path eq ""} continue
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        if {![dict exists $arrivals $input] || ![dict exists $arrivals $output]} continue
+        set corner_budget [expr {[get_property $path slack] - $hold_margin - $hold_guard}]
+        if {$budget eq "" || $corner_budget < $budget} {
+            set budget $corner_budget
+        }
+        set delay [expr {max($delay, [dict get $arrivals $output] - [dict get $arrivals $input])}]
+    }
+    if {$budget eq ""} {
+        incr no_path
+        continue
+    }
+    lappend candidates [list $name $budget $delay]
+}
+
+# Chains: hold buffers joined output to input
+set chain_of [dict create]
+set next_chain 0
+dict for {name inst} $hold_buffers {
+    if {[dict exists $chain_of $name]} continue
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set member [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $chain_of [$member getName]]} continue
+        dict set chain_of [$member getName] $next_chain
+        foreach iterm [list [hold_buffer_input $member] [hold_buffer_output $member]] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[dict exists $hold_buffers [[$other getInst] getName]]} {
+                    lappend stack [$other getInst]
+                }
+            }
+        }
+    }
+    incr next_chain
+}
+
+set spent [dict create]
+set floor [dict create]
+set removed {}
+foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate name budget delay
+    set chain [dict get $chain_of $name]
+    set used [expr {[dict exists $spent $chain] ? [dict get $spent $chain] : 0.0}]
+    set limit [expr {[dict exists $floor $chain] ? min($budget, [dict get $floor $chain]) : $budget}]
+    if {$used + $delay > $limit} continue
+    dict set spent $chain [expr {$used + $delay}]
+    dict set floor $chain $limit
+    lappend removed $name
+}
+
+# Nets that join again, found from the buffers' neighbours before they go
+set rejoined {}
+foreach name $removed {
+    set inst [dict get $hold_buffers $name]
+    foreach net [list [[hold_buffer_input $inst] getNet] [[hold_buffer_output $inst] getNet]] {
+        foreach iterm [$net getITerms] {
+            if {![dict exists $hold_buffers [[$iterm getInst] getName]]} {
+                lappend rejoined [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend rejoined [list "" [$bterm getName]]
+        }
+    }
+}
+set channel [open $stage_dir/hold_buffers.rpt w]
+puts $channel "hold buffers: [dict size $hold_buffers], without a timed hold path: $no_path, taken out: [llength $removed]"
+close $channel
+puts "hold buffers: [dict size $hold_buffers], without a timed hold path: $no_path, taken out: [llength $removed]"
+if {[llength $removed]} {
+    set cells [get_cells $removed]
+    if {[llength $cells] != [llength $removed]} {
+        error "hold buffers: [llength $cells] of [llength $removed] found for removal"
+    }
+    remove_buffers $cells
+    global_route -start_incremental
+    set nets [dict create]
+    foreach neighbour $rejoined {
+        lassign $neighbour inst_name pin_name
+        if {$inst_name eq ""} {
+            set net [[$block findBTerm $pin_name] getNet]
+        } else {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $pin_name] getNet]
+        }
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "hold buffers: [dict size $nets] nets routed again"
+    global_route -end_incremental
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
 }
 

@@ -3,9 +3,35 @@
 source [file join [file dirname [info script]] load.tcl]
 source $root/flow/geometry.tcl
 source $root/flow/domains.tcl
+source $root/flow/settings/layout.tcl
+lead_macro_clocks $macro_clock_lead
 
 # Clock wires are estimated on M5, where the tree will run.
 set_wire_rc -clock -layer M5
+
+# Window flag copies
+# The write path's window flags come in eight copies, each with a gate of its own, so that each family of
+# registers gets a short net (R21). Repair on the routed design rebuilt one copy's gate into another in
+# R28 and R29, so the eight gates are kept from here on.
+set block [ord::get_db_block]
+set flag_gates 0
+foreach group {lanes rows heads banks} {
+    foreach flag {same next} {
+        set net [$block findNet u_switched/u_write_path.inside_${flag}_$group]
+        if {$net eq "NULL"} {
+            error "window flag net inside_${flag}_$group not found"
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 1
+                incr flag_gates
+            }
+        }
+    }
+}
+if {$flag_gates != 8} {
+    error "window flags: $flag_gates gates found, not 8"
+}
 
 # Port buffers
 buffer_ports -inputs -outputs
@@ -17,7 +43,6 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1 -keep_res
 
 # The valid group's blockages steer global placement alone. Taps and end caps stand under them, which
 # legalization would count as illegal, so they go now. The notch keep-out stays.
-set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
     if {[[$blockage getBBox] yMax] <= [to_dbu $notch_core_y]} {
         odb::dbBlockage_destroy $blockage

@@ -6,6 +6,7 @@ source $root/flow/domains.tcl
 source $root/flow/scan_chains.tcl
 source $root/flow/settings/layout.tcl
 source $root/flow/report.tcl
+lead_macro_clocks $macro_clock_lead
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

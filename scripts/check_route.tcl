@@ -536,12 +536,16 @@ if {![llength $clock_pins]} {
                 set worst_pin [get_full_name $pin]
             }
         }
-        set detail [format "%s corner, %d clock pins, worst %.1f ps at %s, %d over the tree's %s ps aim" \
+        set detail [format "%s corner, %d clock pins, worst %.1f ps at %s, %d over the tree's %s ps bound" \
             $corner [llength $clock_pins] $worst $worst_pin $over_aim $clock_max_slew]
         if {$limit eq ""} {
             puts "NOTE clock_slew_${mode}_$corner: $detail, the SDC sets no clock-path limit"
         } else {
             verdict [expr {$over == 0}] clock_slew_${mode}_$corner "$detail, $over over the SDC's $limit ps"
+        }
+        # The routed tree's own bound holds at the slow corner, where the slews are largest.
+        if {$corner eq $slow_corner} {
+            verdict [expr {$over_aim == 0}] clock_slew_bound_$mode "$corner corner, worst [format %.1f $worst] ps, $over_aim pins over the tree's $clock_max_slew ps"
         }
     }
 }
