@@ -44,8 +44,11 @@ set ingress_ports [concat {ingress_tvalid ingress_tready ingress_tlast} \
 place_line $ingress_ports x $notch_x [expr {$notch_y + 2.0}] [expr {$die_height - 2.0}] $pin_hor_layers -1
 
 # Drain on the south edge
-set drain_ports [concat {drain_tvalid drain_tready drain_tlast} \
+set drain_ports [concat {drain_tvalid drain_tlast} \
     [bus_ports drain_tuser*] [bus_ports drain_tkeep*] [bus_ports drain_tdata*]]
+# The ready input loads the port register's clock gates, which stand along the whole row, so it enters at
+# the row's middle and its farthest gate is half the row away (R29's worst path ran from the west end).
+set drain_ports [linsert $drain_ports [expr {[llength $drain_ports] / 2}] drain_tready]
 place_line $drain_ports y 0 10.0 [expr {$die_width - 10.0}] $pin_ver_layers 1
 
 # Clocks, resets, handshake and scan at the west end of the always-on band
