@@ -70,7 +70,7 @@ $(FLOW)/pdn/$(TOP).odb: $(FLOW)/pdn/inputs.key
 pdn: $(FLOW)/pdn/$(TOP).odb
 
 # Placement
-$(FLOW)/place/inputs.key: $(FLOW)/pdn/$(TOP).odb flow/place.tcl flow/settings/layout.tcl $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
+$(FLOW)/place/inputs.key: $(FLOW)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl flow/clock_gates.tcl flow/settings/layout.tcl $(DOMAINS) $(GEOMETRY) $(LOAD) FORCE
 	$(call stage_key,$^,$(PNR_VERSION))
 $(FLOW)/place/$(TOP).odb: $(FLOW)/place/inputs.key
 	$(call run_stage,place,$(PNR) flow/place.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/pdn/$(TOP).odb))

@@ -59,6 +59,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 assign_new_cells
+
+# Spare cells
+# The islands go in once repair has added its cells, fixed, so that the last legalization places the
+# logic around them and no later stage moves them.
+source $root/flow/spares.tcl
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -2,8 +2,14 @@
 
 source [file join [file dirname [info script]] clock_gates.tcl]
 
+# Spare cells, by the names that flow/spares.tcl gives them
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 # Scan cells and their scan pins. A flop with an asynchronous set or clear shifts through the multiplexer
-# in front of its D, so its scan input is that multiplexer's A2.
+# in front of its D, so its scan input is that multiplexer's A2. Spare flops shift nothing until a fix
+# uses them, so they stay off the chains.
 proc scan_flops {} {
     set block [ord::get_db_block]
     set flops {}
@@ -11,7 +17,7 @@ proc scan_flops {} {
         set master_name [[$inst getMaster] getName]
         if {[string match SDF* $master_name]} {
             lappend flops $inst
-        } elseif {[string match DFFASRHQN* $master_name]} {
+        } elseif {[string match DFFASRHQN* $master_name] && ![is_spare $inst]} {
             if {[$block findInst [$inst getName]__scan_mux] eq "NULL"} {
                 error "[$inst getName] has no scan multiplexer"
             }
