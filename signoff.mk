@@ -10,7 +10,7 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
     check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault check-domains-fault \
-    check-domains-gate-fault check-supply-vias check-supply-vias-fault
+    check-domains-gate-fault check-supply-vias check-supply-vias-fault spare-cells check-spare-cells-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -26,7 +26,7 @@ signoff-command: all
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
     check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-domains-gate-fault check-route equiv \
-    check-supply-vias check-supply-vias-fault check-window-flags
+    check-supply-vias check-supply-vias-fault check-window-flags spare-cells check-spare-cells-fault
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -152,3 +152,30 @@ check-domains-fault: $(FINAL_DB)
 	    && grep -m1 "^FAIL domains" $(OWN)/domains_fault/domains.log \
 	    || { echo "DOMAINS FAULT FAIL: the domains check failed without naming the clamp's rail"; exit 1; }
 	@echo "DOMAINS FAULT PASS: the domains check fails on the clamp on a switched row"
+
+# Spare cells of the final layout by domain, island and cell, each held to its ties, status, domain and open
+# outputs
+FINAL_DEF := $(FLOW)/final/$(TOP).def
+spare-cells: $(FINAL_DB)
+	python3 scripts/spare_cells.py $(FINAL_DEF) --report $(FLOW)/final/spare_cells.rpt
+
+# The spare check on two bad copies of the final DEF: a switched NAND2 spare with one input taken off its tie,
+# and the same spare moved onto an always-on island. Each must fail on that spare.
+SPARE_FAULT := $(OWN)/spare_cells_fault
+check-spare-cells-fault: $(FINAL_DB)
+	@mkdir -p $(SPARE_FAULT)
+	python3 tests/faults/make_spare_faults.py --fault open-input $(FINAL_DEF) $(SPARE_FAULT)/open_input.def \
+	    > $(SPARE_FAULT)/open_input.txt
+	@if python3 scripts/spare_cells.py $(SPARE_FAULT)/open_input.def > $(SPARE_FAULT)/open_input.log 2>&1; then \
+	    echo "SPARE CELLS FAULT FAIL: the check passed a spare input off its tie"; exit 1; fi
+	@grep -m1 "$$(cut -d' ' -f1 $(SPARE_FAULT)/open_input.txt): input $$(cut -d' ' -f2 $(SPARE_FAULT)/open_input.txt) has no tie" \
+	    $(SPARE_FAULT)/open_input.log && grep -m1 "^SPARE CELLS FAIL" $(SPARE_FAULT)/open_input.log \
+	    || { echo "SPARE CELLS FAULT FAIL: the check failed without naming the open input"; exit 1; }
+	python3 tests/faults/make_spare_faults.py --fault other-domain $(FINAL_DEF) $(SPARE_FAULT)/other_domain.def \
+	    > $(SPARE_FAULT)/other_domain.txt
+	@if python3 scripts/spare_cells.py $(SPARE_FAULT)/other_domain.def > $(SPARE_FAULT)/other_domain.log 2>&1; then \
+	    echo "SPARE CELLS FAULT FAIL: the check passed a switched spare in the always-on strip"; exit 1; fi
+	@grep -m1 "$$(cat $(SPARE_FAULT)/other_domain.txt): outside its domain" $(SPARE_FAULT)/other_domain.log \
+	    && grep -m1 "^SPARE CELLS FAIL" $(SPARE_FAULT)/other_domain.log \
+	    || { echo "SPARE CELLS FAULT FAIL: the check failed without naming the spare outside its domain"; exit 1; }
+	@echo "SPARE CELLS FAULT PASS: the check fails on the open input and on the spare outside its domain"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Counts the placed cells of a final netlist by kind: flops, clock gates, clock tree, repair, holds and logic."""
+"""Counts the placed cells of a final netlist by kind: flops, clock gates, clock tree, repair, holds and logic,
+with the spare cells apart by domain."""
 import argparse
 import collections
 import re
@@ -16,7 +17,7 @@ LEFT_OUT = ("TAPCELL", "FILLER", "DECAP", "fakeram", "fakeregfile")
 
 # Layout names its new cells by the step that made them
 REPAIR_KINDS = [
-    ("clock tree", re.compile(r"^(clkbuf|clock_|macro_clock|clkload|cts)")),
+    ("clock tree", re.compile(r"^(clkbuf|clock_|macro_clock|clkload|cts)|_split\d*_buffer$")),
     ("setup repair buffers", re.compile(r"^(rebuffer|split|gate_clone|clone)")),
     ("hold repair buffers", re.compile(r"^hold")),
     ("electrical repair buffers", re.compile(r"^(load_slew|max_cap|max_length|wire)")),
@@ -24,6 +25,10 @@ REPAIR_KINDS = [
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan cells of layout", re.compile(r"^(scan_|lockup)")),
 ]
+
+# Spare cells, ties included, serve no function until a fix uses them
+SPARE = re.compile(r"^spare_(sw|ao)_\d+_")
+SPARE_KINDS = {"sw": "spares, switched", "ao": "spares, always-on"}
 
 
 def is_flop(cell):
@@ -67,14 +72,17 @@ def census(path):
     counts = collections.Counter()
     for cell, name, pins in instances:
         leaf = name.split("/")[-1]
-        if is_flop(cell):
+        spare = SPARE.match(name)
+        if spare:
+            counts[SPARE_KINDS[spare.group(1)]] += 1
+        elif is_flop(cell):
             counts["flops"] += 1
         elif cell.startswith("ICG"):
             counts["clock gates"] += 1
         elif cell.startswith("DLL"):
             counts["lockup latches"] += 1
         else:
-            kind = next((label for label, pattern in REPAIR_KINDS if pattern.match(leaf)), None)
+            kind = next((label for label, pattern in REPAIR_KINDS if pattern.search(leaf)), None)
             if kind:
                 counts[kind] += 1
             elif name in holds:
@@ -86,8 +94,17 @@ def census(path):
     return counts
 
 
+def row(label, values):
+    print(f"{label:30s}" + "".join(f"{value:>10,}" for value in values))
+
+
 results = [census(path) for path in arguments.netlists]
-kinds = sorted({kind for result in results for kind in result}, key=lambda kind: -results[0][kind])
-for kind in kinds + ["total"]:
-    values = [sum(result.values()) if kind == "total" else result[kind] for result in results]
-    print(f"{kind:30s}" + "".join(f"{value:>10,}" for value in values))
+spare_kinds = [kind for kind in SPARE_KINDS.values() if any(result[kind] for result in results)]
+kinds = sorted({kind for result in results for kind in result} - set(spare_kinds), key=lambda kind: -results[0][kind])
+for kind in kinds:
+    row(kind, [result[kind] for result in results])
+if spare_kinds:
+    row("total of the function", [sum(result[kind] for kind in kinds) for result in results])
+    for kind in spare_kinds:
+        row(kind, [result[kind] for result in results])
+row("total", [sum(result.values()) for result in results])

@@ -41,6 +41,14 @@ proc domain_of {inst} {
     expr {[$inst getGroup] eq $::switched ? "PD_SW" : "PD_AO"}
 }
 
+# A spare cell drives nothing, so its domain is the one its name gives (spare_sw_ or spare_ao_)
+proc spare_domain {inst} {
+    if {[regexp {^spare_(sw|ao)_} [$inst getName] -> domain]} {
+        return [dict get {sw PD_SW ao PD_AO} $domain]
+    }
+    return ""
+}
+
 # Clock buffers and gates, from the clock ports through buffers and gates
 # The domain's gate is the one gate fed from the always-on tree whose output reaches PD_SW, and it must lie in
 # PD_AO. Enable gates behind it must lie in PD_SW, and an enable gate of the always-on tree in PD_AO. Buffers
@@ -165,7 +173,10 @@ foreach inst [$block getInsts] {
         set input [[$inst findITerm A] getNet]
         set output [[$inst findITerm Y] getNet]
         set loads [expr {$output eq "NULL" ? {} : [load_domains $output]}]
-        if {$input ne "NULL" && [driven_from_switched $input]} {
+        if {[spare_domain $inst] ne ""} {
+            set kind "spare inverter"
+            set expected [spare_domain $inst]
+        } elseif {$input ne "NULL" && [driven_from_switched $input]} {
             set expected PD_SW
         } elseif {"PD_SW" ni $loads} {
             set expected PD_AO
@@ -241,6 +252,7 @@ foreach kind {clamp always-on switched physical} {
 }
 set wrong_pin 0
 set wrong_rail 0
+set spare_count 0
 foreach inst [$block getInsts] {
     set type [[$inst getMaster] getType]
     if {![string match CORE* $type] || ![$inst isPlaced]} continue
@@ -260,6 +272,14 @@ foreach inst [$block getInsts] {
         set kind "always-on"
     }
     incr checked($kind)
+    set spare [spare_domain $inst]
+    if {$spare ne ""} {
+        incr spare_count
+        if {[domain_of $inst] ne $spare} {
+            incr wrong_domain
+            lappend faults "spare cell $name in [domain_of $inst], expected $spare"
+        }
+    }
     set expected [dict get {clamp VDD always-on VDD switched VDD_SW physical ""} $kind]
     if {$kind eq "clamp" && [domain_of $inst] eq "PD_SW"} {
         incr wrong_pin
@@ -285,7 +305,7 @@ if {$checked(clamp) == 0} {
 puts "checked $clock_count clock buffers, one domain clock gate and $enable_gates enable gates, and $other_count other buffers and inverters"
 puts "wrong domain $wrong_domain, wrong region $wrong_region, wrong supply $wrong_supply"
 puts "checked the supply pins and rails of $checked(clamp) clamps, $checked(always-on) other always-on cells,\
-    $checked(switched) switched cells and $checked(physical) taps and fill"
+    $checked(switched) switched cells and $checked(physical) taps and fill, $spare_count of them spare cells"
 puts "wrong supply pin $wrong_pin, wrong rail $wrong_rail"
 foreach fault [lrange $faults 0 19] {
     puts "  $fault"

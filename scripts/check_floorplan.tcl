@@ -268,12 +268,16 @@ verdict [expr {$switched ne "NULL" && [llength $misplaced] == 0}] domain_fence \
 verdict [expr {[llength $wrong_supply] == 0}] domain_supply "[llength $wrong_supply] cells on the wrong rail [lrange $wrong_supply 0 3]"
 
 # Scan flops
+# Spare flops stay off the chains until a fix uses them.
 set plain {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {[string match SDF* $master_name]} {
         lappend scan_flops $inst
+    } elseif {[string match spare_* [$inst getName]] && [string match DFFASRHQN* $master_name]} {
+        incr spare_flops
     } elseif {[string match DFFASRHQN* $master_name]} {
         set mux [$block findInst [$inst getName]__scan_mux]
         if {$mux eq "NULL"} {
@@ -286,7 +290,7 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] scan_flops \
-    "[llength $scan_flops] scannable flops, [llength $plain] plain [lrange $plain 0 3]"
+    "[llength $scan_flops] scannable flops, [llength $plain] plain [lrange $plain 0 3], $spare_flops spare flops off the chains"
 
 # Scan chains by domain and clock
 # Each chain runs from scan_in[i] to scan_out[i] with one domain and one clock source: chain 0 the clk_pm

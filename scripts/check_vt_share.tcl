@@ -22,14 +22,20 @@ if {[ord::get_db_block] eq "NULL"} {
 set block [ord::get_db_block]
 
 # Count by flavour
-# Taps, fill and decaps are left out, since they carry no logic, and so are the macros.
+# Taps, fill and decaps are left out, since they carry no logic, and so are the macros. Spare cells serve
+# no function until a fix uses them, so they are counted apart.
 array set count {R 0 L 0 SL 0}
 set unplaced 0
 set unknown {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
         lappend unknown $name
         continue
@@ -42,7 +48,7 @@ foreach inst [$block getInsts] {
 }
 set total [expr {$count(R) + $count(L) + $count(SL)}]
 
-puts "vt: [$block getName], $total placed standard cells ($unplaced more not placed)"
+puts "vt: [$block getName], $total placed standard cells ($unplaced more not placed, $spares spare cells apart)"
 foreach {flavour label} {R RVT L LVT SL SLVT} {
     puts [format "vt: %-4s %7d cells %6.2f%%" $label $count($flavour) \
         [expr {$total ? 100.0 * $count($flavour) / $total : 0.0}]]
