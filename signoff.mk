@@ -10,7 +10,8 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
     check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault check-domains-fault \
-    check-domains-gate-fault check-supply-vias check-supply-vias-fault spare-cells check-spare-cells-fault
+    check-domains-gate-fault check-supply-vias check-supply-vias-fault spare-cells check-spare-cells-fault \
+    gds-base-compare check-gds-base-fault
 
 # The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
 signoff: all
@@ -26,7 +27,7 @@ signoff-command: all
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
     check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-domains-gate-fault check-route equiv \
-    check-supply-vias check-supply-vias-fault check-window-flags spare-cells check-spare-cells-fault
+    check-supply-vias check-supply-vias-fault check-window-flags spare-cells check-spare-cells-fault check-gds-base-fault
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -179,3 +180,27 @@ check-spare-cells-fault: $(FINAL_DB)
 	    && grep -m1 "^SPARE CELLS FAIL" $(SPARE_FAULT)/other_domain.log \
 	    || { echo "SPARE CELLS FAULT FAIL: the check failed without naming the spare outside its domain"; exit 1; }
 	@echo "SPARE CELLS FAULT PASS: the check fails on the open input and on the spare outside its domain"
+
+# Base layers of two GDS files, every layer but the metals and vias that a metal-only fix may rewire
+gds-base-compare:
+	@test -n "$(GDS_A)" && test -n "$(GDS_B)" || { echo "gds-base-compare: give GDS_A=FILE GDS_B=FILE"; exit 1; }
+	taskset -c $(PNR_CPUS) $(PYTHON_EXE) scripts/gds_base_compare.py --threads 4 $(GDS_A) $(GDS_B)
+
+# The compare on the final GDS: equal to itself, and to a copy without the top's M5 wires, and not to a copy
+# with one scan flop moved by a site
+FINAL_GDS := $(FLOW)/final/$(TOP).gds
+GDS_FAULT := $(OWN)/gds_base_fault
+GDS_COMPARE := taskset -c $(PNR_CPUS) $(PYTHON_EXE) scripts/gds_base_compare.py --threads 4
+check-gds-base-fault: $(FINAL_GDS)
+	@mkdir -p $(GDS_FAULT)
+	@$(GDS_COMPARE) $(FINAL_GDS) $(FINAL_GDS) > $(GDS_FAULT)/same.log 2>&1 \
+	    || { tail -5 $(GDS_FAULT)/same.log; echo "GDS BASE FAULT FAIL: the final GDS differs from itself"; exit 1; }
+	$(PYTHON_EXE) tests/faults/make_metal_change_gds.py $(FINAL_GDS) $(GDS_FAULT)/metal_change.gds
+	@$(GDS_COMPARE) $(FINAL_GDS) $(GDS_FAULT)/metal_change.gds > $(GDS_FAULT)/metal_change.log 2>&1 \
+	    || { tail -5 $(GDS_FAULT)/metal_change.log; echo "GDS BASE FAULT FAIL: a change of M5 alone fails the compare"; exit 1; }
+	$(PYTHON_EXE) tests/faults/make_moved_cell_gds.py $(FINAL_GDS) $(GDS_FAULT)/moved_cell.gds
+	@if $(GDS_COMPARE) $(FINAL_GDS) $(GDS_FAULT)/moved_cell.gds > $(GDS_FAULT)/moved_cell.log 2>&1; then \
+	    echo "GDS BASE FAULT FAIL: the compare passed a copy with a cell moved"; exit 1; fi
+	@grep "^DIFF" $(GDS_FAULT)/moved_cell.log && grep -m1 "^GDS BASE FAIL" $(GDS_FAULT)/moved_cell.log \
+	    || { echo "GDS BASE FAULT FAIL: the compare failed without naming a base layer"; exit 1; }
+	@echo "GDS BASE FAULT PASS: the final GDS equals itself and its copy without M5 wires, and not the copy with a cell moved"
