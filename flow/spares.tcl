@@ -52,6 +52,22 @@ dict for {domain net} $spare_clock_nets {
     }
 }
 
+# Cells on late paths
+# The islands follow the area of the cells that are not on paths within 100 ps of their clock. Counted
+# with all cells, the tiles of the write path's window stage took their share of islands, and its paths
+# lost 7 ps after routing (R31a).
+set spare_late_slack 100
+set late_cells [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $spare_late_slack -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne ""} {
+            dict set late_cells [sta::sta_to_db_inst $cell] 1
+        }
+    }
+}
+puts "spares: [dict size $late_cells] cells on paths within $spare_late_slack ps of their clock"
+
 # Island count by domain
 # The tree and the repairs after placement add about 16% to the cells (R29: 82,725 placed, 95,839
 # final), so 1.15% of the cells now is about 1% of the final ones.
@@ -72,6 +88,7 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[dict exists $late_cells $inst]} continue
     set key [list $domain [expr {int($x / $spare_tile)}] [expr {int($y / $spare_tile)}]]
     dict lappend tile_cells $key [list $x $y $area]
 }
@@ -205,20 +222,10 @@ proc row_gaps {row width} {
 # alone, the islands left five write path endpoints 4.5 ps short after routing. So each island takes the
 # place near its target that pushes the fewest cells aside, and cells of paths within 100 ps of their
 # clock count ten times. One micron of cells pushed aside weighs as much as two of distance from the target.
-set spare_late_slack 100
 set spare_late_weight 10.0
 set spare_push_weight 2.0
 set spare_reach_x [to_dbu 12.0]
 set spare_reach_y [to_dbu 3.0]
-set late_cells [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max $spare_late_slack -group_path_count 100000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell ne ""} {
-            dict set late_cells [sta::sta_to_db_inst $cell] 1
-        }
-    }
-}
 set movable [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
@@ -226,8 +233,6 @@ foreach inst [$block getInsts] {
     set weight [expr {[dict exists $late_cells $inst] ? $spare_late_weight : 1.0}]
     dict lappend movable [$box yMin] [list [$box xMin] [$box xMax] $weight]
 }
-puts "spares: [dict size $late_cells] cells on paths within $spare_late_slack ps of their clock"
-
 # Weighted length of the cells that an island from x to x + width pushes aside
 proc pushed {cells x width} {
     set sum 0.0
