@@ -38,8 +38,10 @@ set clock_split_slew 48
 set macro_clock_lead 30
 set macro_clock_lead_tolerance 8
 
-# Timing repair after the tree
-set hold_margin 5
+# Hold repair on the routed design
+# Sign-off read hold 3.2 ps below the flow's figure on R31a, where the repair padded only the ends that
+# missed 5 ps, so the margin is 8 ps.
+set hold_margin 8
 
 # Repair on the routed design
 # Setup aims past the 20 ps that release 1.2 keeps at SS, since fill and the final extraction still cost a
