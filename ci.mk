@@ -4,13 +4,16 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
+.PHONY: ci ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
 
-ci: ci-bench ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
+ci: ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
 
 # Sources, testbench and coverage against the locked limits
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ci-bench
+
+# Drain reads after the bank writes they rely on, on the RTL, and the check seen failing on late writes
+ci-ordering: check-ordering check-ordering-fault
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-mutants
