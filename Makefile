@@ -19,7 +19,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census model bench check-ordering check-ordering-fault signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census spare-picture model bench check-ordering check-ordering-fault signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -136,6 +136,11 @@ $(FLOW)/final/$(TOP)_cells.png: $(FLOW)/final/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_CELLS=1 PICTURE_DEF=$(abspath $(FLOW)/final/$(TOP).def) PICTURE_PNG=$(abspath $@) \
 	    openroad -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture_cells.log 2>&1
 final-cells-picture: $(FLOW)/final/$(TOP)_cells.png
+
+# Floorplan picture of the final layout with the spare islands
+$(FLOW)/final/$(TOP)_spares.png: $(FLOW)/final/$(TOP).odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $(FLOW)/final/$(TOP).def $@
+spare-picture: $(FLOW)/final/$(TOP)_spares.png
 
 # Bump feed points for the IR analysis, from the final grid
 signoff/$(TOP).bumps.toml: $(FLOW)/final/$(TOP).odb scripts/bump_sources.tcl
