@@ -18,7 +18,10 @@ whether its run was made for this review or read from an earlier one.
 Rows 31 to 34 come from reading release 1.0.1's records against its
 sources, before the second round of release 1.1. The last column names the
 runs that settle each row. Row 35 comes from reading R25b, the first layout
-of the packed bypass and response arrays, against the design plan.
+of the packed bypass and response arrays, against the design plan. Rows 36
+to 41 come from reading release 1.1's records (R29) for the second release's
+margin and routability work, and the last column names the run that settles
+each.
 
 .. list-table::
    :header-rows: 1
@@ -446,5 +449,65 @@ of the packed bypass and response arrays, against the design plan.
        data (R26b, R26e), and were not adopted.
      - R26: global route and routed repair of each trial, and the IR of
        R26a and R26g. R28: the whole sign-off of the packed-array layout.
+   * - 36
+     - R29's flow starts detailed routing with about 786 tracks of global
+       route overflow over the valid group, because the east banks' read
+       and write registers stand west of the group (row 35), and closes only
+       through the routed repair's long-wire moves and clock net splits.
+     - medium
+     - The east banks stand just east of the always-on strip and the valid
+       group against the core's east edge, so no bank data crosses a macro
+       group. The global route stage takes no adjustment over the group, and
+       detailed routing starts only when both congestion reports are empty.
+       The ordering check holds drain reads after the bank writes they rely
+       on, and fails with the east banks' writes one edge late.
+     - R30a to R30i (record R30); R31: no overflow, no long wire moved in the
+       routed repair. Banks 14 and 15 keep their registers 70 to 89 um from
+       their pins.
+   * - 37
+     - Repair cells are a quarter of the block in R29 (11,154 setup, 6,026
+       hold, 3,487 electrical and 2,364 remapping of 95,878).
+     - medium
+     - Hold is repaired once, on the extracted routed design, padding only
+       the ends that miss. The macros' clock pins take their branch's lead
+       while clocks are ideal. ``make hold-census`` counts the hold buffers
+       by family.
+     - R30j to R30l; R31.
+   * - 38
+     - R29's worst path, +10.1 ps at SS, runs from ``drain_tready`` to the
+       hold of the whole 336-bit drain port register under pins spread along
+       the south edge.
+     - medium
+     - The port register is clocked through twelve gates beside its pins,
+       so ``drain_tready`` reaches twelve gate enables, and its pin enters
+       at the middle of the drain row. The gated port is proved equal to
+       its enable-hold form.
+     - R30g onward; R31.
+   * - 39
+     - The clock tree reached 58.1 ps at SS against the SDC's 60 ps, and the
+       east banks' gated trees met the limit only after the routed repair
+       split their nets.
+     - medium
+     - Enable gates move to their registers' centre before the tree is
+       built, the macro branch keeps the tree's buffer distance, and nets
+       over 48 ps on the global routes are split before detailed routing,
+       never at a clock gate. The route gate holds every clock pin to 55 ps
+       at SS and fails R29's layout.
+     - R30i to R30n; R31.
+   * - 40
+     - The window flag check finds seven of the eight copies in R29's final
+       netlist and is not among the own checks.
+     - low
+     - The eight flag gates are kept from placement on, and the check is an
+       own check.
+     - R30n and R31: eight of eight.
+   * - 41
+     - The block has no spare cells, so any functional fix after tape-out
+       needs a new base layout.
+     - medium
+     - Spare islands in both domains, fixed and tied, about 1% of the placed
+       cells, with their own check and a compare of two GDS files on the
+       layers that a metal-only fix must leave alone.
+     - R31a onward; R31.
 
 No requirement was relaxed to close a finding.

@@ -150,9 +150,9 @@ workload's power, which is 3% at 1.25 times that power. Drop in the package
 and the chip's bump distribution comes on top and is the chip's. The chip
 routes nothing over the L, whose M8 and M9 carry the block's power meshes.
 
-The figures below are from the sign-off run of release 1.1's layout, R29,
+The figures below are from the sign-off run of release 1.2's layout, R31,
 at SS (0.63 V) over the workload, static, with ideal supplies at the bumps.
-The run at 1.25 times the workload was not repeated for R29. A static drop with
+The run at 1.25 times the workload was not repeated for R31. A static drop with
 ideal supplies scales with the current, so the column gives the workload's
 figure times 1.25.
 
@@ -166,19 +166,19 @@ figure times 1.25.
      - Where
    * - ``VDD``
      - 64
-     - 0.87% (5.51 mV)
-     - 1.09% (6.9 mV)
-     - a leaf clock buffer of the always-on tree, at (173.7, 162.3) um
+     - 1.00% (6.32 mV)
+     - 1.25% (7.9 mV)
+     - a clock buffer of the always-on tree, at (174.9, 32.7) um
    * - ``VDD_SW``
      - 284
-     - 1.76% (11.1 mV)
-     - 2.20% (13.9 mV)
-     - a leaf buffer of the macro clock branch, at (190.1, 112.1) um
+     - 1.96% (12.3 mV)
+     - 2.45% (15.4 mV)
+     - valid macro 2, at (327.7, 97.0) um
    * - ``VSS``
      - 412
-     - 1.63% (10.3 mV)
-     - 2.04% (12.9 mV)
-     - valid macro 1, at (202.6, 96.6) um
+     - 2.22% (14.0 mV)
+     - 2.77% (17.5 mV)
+     - valid macro 3, at (347.1, 96.6) um
 
 Clocks and resets
 -----------------

@@ -410,7 +410,31 @@ its choice a cycle earlier.
 The head may move ahead of the bank write, but a drain read of a line cannot
 come before that line's write, since the pick at edge 4 reads at edge 6 and
 the write lands at edge 5. A hold in the write pipeline holds the head
-advance of the held beat with it.
+advance of the held beat with it. A beat writes its valid bits as it leaves
+the window stage at edge 3, so the head may run up to two edges ahead of the
+data, and the drain still reads one edge after the write.
+
+``make check-ordering`` binds a check into every test of the testbench on the
+RTL. It queues each bank line of a beat with the bytes whose valid bits the
+beat turns on, and takes the line off when that bank's macro is written. A
+drain read fails the check if a byte that its keep uses is still queued for
+its line, or if a write takes its port. Bytes that a duplicate writes again are
+not queued, since their valid bits are already set and the earlier copy holds
+the same data. Over the eleven tests the check covered 102,688 drain line
+reads, of which 79 met a write to the same line in flight. In 40 of those the
+write was setting new bytes of a partial line that the drain did not use.
+``make check-ordering-fault`` writes banks 12 to 15 one edge late in a copy of
+the RTL, and the check fails in every test.
+
+The drain port register (336 bits, in the order of the drain pins along the
+south edge: ``tlast``, ``tuser``, ``tkeep``, ``tdata``) is clocked through
+twelve clock gates, one for each group of 28 bits, placed beside its pins. Each
+gate is enabled by ``port_load`` and opened by ``scan_enable`` in test. The
+late input ``drain_tready`` (360 ps budget) therefore reaches twelve gate
+enables and the port's valid flags, where in R29 it reached the holds of 336
+flops spread over 350 um and set the worst setup path. ``make
+equiv-drain-port`` proves the gated port equal to its enable-hold form, kept
+in ``tests/drain_port_equiv/``.
 
 The drain buffer has 8 entries, two more than the six stages from the pick
 to the buffer. The scheduler picks only while it has a credit, and a credit
@@ -655,13 +679,18 @@ switched flops that talk to them across the boundary are balanced to one
 insertion delay.
 
 The SDC limits the slew at every pin of the clock network to 60 ps, at
-every corner (``set_max_transition -clock_path``), and the tree is built to
-meet it at SS. The route gate reads the slew at every pin of every clock net
-of the final layout, the tree's buffers and the clock gate included, at SS,
-TT and FF, and fails where one is over. The placement estimate of a long
+every corner (``set_max_transition -clock_path``). Release 1.2 builds the tree
+to 55 ps at SS, without splitting nets after routing. The route gate reads the
+slew at every pin of every clock net of the final layout, the tree's buffers
+and the clock gates included, at SS, TT and FF, and fails where one is over
+60 ps, or over 55 ps at SS. The placement estimate of a long
 trunk net can fall well short of its extracted slew, so the tree builder
 aims the register clock pins at 45 ps and keeps the cells of the tree at
-most 60 um apart. The tree is built of SLVT buffers from BUFx4 to BUFx24.
+most 60 um apart. Each enable gate is moved to the centre of its registers
+before the tree is built, since the tree starts each gated subtree at its
+gate. A clock net whose loads read more than 48 ps on the global routes is
+split by a copy of its buffer beside it before detailed routing. Clock gates
+are never copied (record R30). The tree is built of SLVT buffers from BUFx4 to BUFx24.
 They cost about 0.2 mW of leakage at SS and brought the mean insertion delay
 at SS from 450 ps in R13 to about 380 ps (R17). The 5% derate on the clock
 paths that launch and capture do not share costs the write path's worst
@@ -680,13 +709,21 @@ typical-only view. Closing that with buffers alone would take thousands of
 cells, so the 32 macro clock pins are taken off the tree before it is built
 and get a branch of their own. The branch starts beside the switched tree's
 root, on the clock gate's output, and the tree builder builds it on the
-macro pins alone. Its few levels bring the clock to the macros 17 to 28 ps
-ahead of the switched flops at FF (R17), short of the 30 ps aim. Delay
-buffers at its root would take back a lead of more than 38 ps. The lead is
-charged to setup on each macro input path and given back on the macro
+macro pins alone, with the tree's buffer distance. Delay buffers at its root
+take back a lead of more than 38 ps, and the lead is about 30 ps at FF. The
+lead is charged to setup on each macro input path and given back on the macro
 outputs. It covers only part of the 50 ps, and hold repair pads the rest.
-In R09, 752 ends missed hold after the tree, at the bank inputs and on the
-scan hops (R11).
+While the clocks are still ideal (placement and stitching) the macros' clock
+pins take the lead as a latency, so that no repair pads the bank inputs
+against a miss that the branch removes.
+
+Hold is repaired once, on the extracted routed design. The placement and
+global-route estimates put the banks' clock pins up to 35 ps later than
+extraction, and R29's repair on them left 6,026 hold buffers, about three
+quarters of which its final timing did not need. With hold repaired on the
+routed design alone and only the ends that miss padded, R30n has 1,851 (record
+R30). ``make hold-census`` counts a layout's hold buffers by the family of the
+paths they serve.
 
 Up to R13 the macro pins hung on taps of two pins each, fed from a leaf net
 of the switched tree or from one of the two nets above it. The taps drew
@@ -699,7 +736,9 @@ lost a third of their power, but the block saved only 3.7 mW of 243.9 mW
 (1.5%), because the gates and a larger tree took most of it back. The
 gated flops sat one gate deeper in the tree, setup at sign-off fell to
 -53.0 ps, and the gates' clock pins saw 132.5 ps of slew at TT. The gates
-were not adopted, so ``rab_clock_gate`` stays the block's only clock gate.
+were not adopted. Release 1.1 put gates on the wide register groups whose
+enable holds were the largest class of cells (R22), and release 1.2 clocks
+the drain port register through twelve (Pipeline and latency).
 
 Scan
 ----
@@ -806,16 +845,23 @@ edge and a 6 um channel left the router thousands of markers (R03).
      - above the south band, in the same columns as the upper arm
    * - east
      - banks 12 to 15, two pairs
-     - above the south band at the east end of the lower arm
+     - above the south band, just east of the always-on strip
    * - valid macros
      - eight, four pairs
-     - two rows of two pairs below the notch, just east of the bend
+     - two rows of two pairs below the notch, against the east edge
 
-The context table, scanner and write path share the zone around the bend
-with the valid macros. West of the always-on strip, the upper and lower bank
-groups leave a band 49.5 um high between them (y 100 to 149.5 um). East of
-the strip, 75.6 um lie between the strip and the east group, and the valid
-group takes x 179.1 to 238.5 um and y 35.4 to 113.6 um of it.
+The context table, scanner and write path share the zone around the bend.
+West of the always-on strip, the upper and lower bank groups leave a band
+49.5 um high between them (y 100 to 149.5 um). East of the strip the east
+banks take x 183.9 to 278.7 um, and the valid group x 291.8 to 351.2 um and
+y 35.4 to 113.6 um. Up to release 1.1 the valid group stood between the strip
+and the east banks, and each east bank sent its read and write data across
+the valid macros, where M6 is the only horizontal signal layer. Global route
+then overflowed by 786 tracks. Now the east banks' data reaches the bend
+without crossing a macro group, and only the valid group's own feeders, about
+400 nets, cross the east banks to reach it. Global route has no overflow, and
+the flow does not start detailed routing unless both of its congestion
+reports are empty (record R30).
 
 The drain gather runs from the three bank groups to the drain port registers
 in the south band. Each group's gather register (edge 8) sits on the south
@@ -850,7 +896,7 @@ Pins
      - 331
      - M4, M6
    * - drain
-     - south
+     - south, ``drain_tready`` at the middle
      - 338
      - M5, M7
    * - clocks, resets, handshake, scan
@@ -859,6 +905,65 @@ Pins
      - M4, M6
 
 Signals route on M1 to M7. M8 and M9 carry power only.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a functional fix after tape-out change only metal and vias.
+Placement inserts them as islands after its setup repair and fixes them, so
+that the last legalization places the logic around them and no later stage
+moves them. Each island is one row of 13 RVT cells, the flavour that leaks
+least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In an island
+     - Inputs tied to
+   * - ``NAND2x1``, ``NOR2x1``
+     - two each
+     - the level at which each leaks least
+   * - ``INVx1``
+     - two
+     - 0
+   * - ``XOR2x1``, ``AO22x1`` (the 2:1 mux, with an inverter), ``AOI21x1``,
+       ``OAI21x1``
+     - one each
+     - the level at which each leaks least
+   * - ``DFFASRHQNx1``, a flop with asynchronous set and reset
+     - one
+     - held in reset, ``D`` at 0
+   * - ``TIELOx1``, ``TIEHIx1``
+     - one each
+     - the island's own ties
+
+Every input is tied inside its island, in its own domain, and every output is
+left open. The islands of each domain follow the area of its cells over
+30 um tiles, leaving out the cells on paths within 100 ps of their clock, and
+each island takes the place near its target that pushes the fewest cells
+aside. The switched region gets 59 islands (767 cells) and the always-on strip
+and band 11 (143 cells), about 1% of the placed cells. They are counted apart
+from the cells of the function.
+
+A spare flop's clock pin hangs on its domain's tree as an ordinary sink,
+behind the domain's clock gate in the switched region. A tied clock pin would
+leave an unclocked register that the timing checks report, and a fix would
+then need a route to a tree leaf. Each costs about 1.4 uW of clock power at
+SS. Spare flops stay off the scan chains, since the kit's flop with a reset
+has no scan twin and a flop held in reset shifts nothing. A fix that uses one
+can stitch it into a chain of its own domain and clock through the island's
+AO22, as the scan step does for the design's flops with a reset. Until then the
+spares are covered by functional tests alone.
+
+``make spare-cells`` lists the spares of the final layout by domain, island,
+cell and place, and fails on a spare without its island's tie, not fixed, off
+its domain's rows, off a clock net, or with an output connected.
+``make gds-base-compare GDS_A=... GDS_B=...`` compares two GDS files on every
+layer but M2 to M9 and V1 to V9, which a metal-only fix may rewire. M1 and V0
+count as base, since the router starts at M2 and their shapes change only with
+the cells. Its fault target sees it fail on a copy with one flop moved by a
+site.
 
 Power grid and IR drop
 ----------------------
@@ -893,8 +998,7 @@ their supply from ``VDD_SW``.
      - horizontal
      - 0.288
      - 5.4
-     - doubled over the valid group for ``VDD_SW``, carried to the
-       rail-end straps
+     - carried to the rail-end straps
    * - M7
      - vertical
      - 0.544
@@ -1011,11 +1115,12 @@ group of 59.4 by 78.2 um. That is 24 mA for each 1,000 um\ :sup:`2`,
 against 6.8 mA averaged over the switched region's 54,500 um\ :sup:`2`,
 three and a half times the density. Once ``VSS`` was one mesh, both switched
 rails still had their worst drop at the top of this group (R12a). M7 is
-therefore doubled over the group and 8 um around it, and M6 for ``VDD_SW``
-alone. M6 is the one horizontal signal layer over the macros, and the east
-banks' data crosses the group on it: with both rails doubled on M6 global
-route overflowed there (R25b), and with neither ``VDD_SW`` rose to 2.36%
-(R26a, record R26). M8 and M9 take
+therefore doubled over the group and 8 um around it. Release 1.1 doubled M6
+for ``VDD_SW`` as well, but M6 is the one horizontal signal layer over the
+macros and the group's feeders reach it on M6. Without that doubling, and with
+the group at the east edge, sign-off read 1.96% on ``VDD_SW`` and 2.22% on
+``VSS`` (R30m), the latter at valid macro 3, 23 um from the nearest ``VSS``
+bump column and 3 um from the die's edge. M8 and M9 take
 straps on their half-pitch tracks over the whole switched region, which also
 doubles the M9 straps under every bump.
 
@@ -1031,7 +1136,9 @@ its own region.
 The lattice is anchored on the loads. An odd column runs 2 um inside the
 strip's east edge (x 174.04 um), where it still feeds the strip's ``VDD``
 straps. The ``VDD_SW`` columns beside it then fall 15 um west of the strip
-(x 149.04 um) and inside the valid group (x 199.04 um). An odd row runs
+(x 149.04 um) and 25 um east of it (x 199.04 um), over the east banks. Over
+the valid group, ``VDD_SW`` columns run at x 299.04 and 349.04 um and a
+``VSS`` column at x 324.04 um. An odd row runs
 through the middle of the band (y 7.56 um), which gives the band ``VDD`` and
 ``VSS`` bumps. A ``VDD_SW`` row then crosses the valid group near its middle
 (y 82.56 um), and a ``VSS`` row crosses it near its top (y 107.56 um), where

@@ -12,9 +12,12 @@ handshake and a bypass running while reassembly is off.
 
 ![Routed layout](runs/layout.png)
 
-**Status: release 1.1 signed off.** The whole sign-off of run R29
-(commit 7ebd3c2, a clean checkout, `make signoff`) ended in SIGNOFF PASS with 28 checks passed, and every own check passed on the same layout. Release 1.1
-is the layout of R29; release 1.0.1 (R15) stays buildable from its commit.
+![Floorplan with the spare islands](runs/spares.png)
+
+**Status: release 1.2 signed off.** The whole sign-off of run R31
+(commit 3f86e80, a clean checkout, `make signoff`) ended in SIGNOFF PASS with
+28 checks passed, and every own check passed on the same layout. Release 1.2
+is the layout of R31; release 1.1 (R29) stays buildable from its commit.
 See [Open items](#open-items) for what stays open.
 
 **RTL freeze.** The RTL and power intent were frozen at commit c0fdff2.
@@ -23,37 +26,49 @@ the enable holds were the largest class of cells (records R16 and R10,
 changed in R22), and the window stage needed the placer's buffers (record
 R18, changed in R21 and R24f), and two register arrays were written as
 packed arrays so that the sign-off command's RTL reader maps them (R25,
-changed in R26).
+changed in R26). Release 1.2 clocks the drain port register through twelve
+clock gates, because R29's worst path ran from `drain_tready` to the holds of
+that register; the gated port is proved equal to its former form.
 
 ## Targets and results
 
 Figures are from the sign-off command at SS (0.63 V, 100 C) with the
-kit's OCV unless stated. Each names its run (records in `runs/`). R29 is the
-sign-off run of commit 7ebd3c2 (release 1.1), R25 that of commit 899e6cd,
-R15 that of release 1.0.1 and R13 that of release 1.0.
+kit's OCV unless stated. Each names its run (records in `runs/`). R31 is the
+sign-off run of commit 3f86e80 (release 1.2), R29 that of commit 7ebd3c2
+(release 1.1), R15 that of release 1.0.1 and R13 that of release 1.0. Release
+1.2's own targets are listed below the table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` setup, functional and rail-off | 714 ps, and for release 1.1 no less than 1.0's +8.4 ps at SS | met, +10.1 ps at SS, +70.0 ps at TT, +90.8 ps at FF (1.0.1: +11.5 at SS) | R29 |
-| Hold, every mode and corner | 0 ps | met, +8.3 ps worst (FF), +14.5 ps at TT, +23.2 ps at SS | R29 |
-| Shift mode (10 ns) | setup and hold | met, +4,353.4 ps setup and +8.3 ps hold worst | R29 |
-| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R29 |
-| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R29 |
-| Clock slew, every pin of every clock net | 60 ps at every corner (SDC clock-path limit) | 58.1 ps at SS, 53.5 ps at TT, 52.0 ps at FF | R29, route gate |
-| Enable setup at the clock gates | 0 ps | +68.0 ps worst of 117 gates (flow's final timing at SS) | R29 |
-| SLVT share | at most 25% of cells | 20.47% | R29 own checks |
-| Static IR drop, `VDD` | 2.4% at the workload, release 1.1 aims at 2.2% | 0.87% (5.51 mV) | R29 |
-| Static IR drop, `VDD_SW` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.76% (11.1 mV) | R29 |
-| Static IR drop, `VSS` | 2.4% at the workload, release 1.1 aims at 2.2% | 1.63% (10.3 mV) | R29 |
-| Power at the workload | release 1.1: below 1.0's 243.9 mW at SS | met, 231.1 mW at SS (1.0.1: 249.7 mW) | R29 |
-| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R29 |
-| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R29 |
-| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R29 bench |
-| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R29 bench |
-| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R29 bench |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R29 |
-| Coverage | 90% of lines and branches | met, 100% and 100% with listed exclusions | R29 |
-| Placed cells | at most 160,000; release 1.1: at most 100,000 | met, 95,839 without taps and fill (1.0.1: 112,365), 71,678 synthesized | R29 |
+| `clk_core` setup, functional and rail-off | 714 ps; release 1.2 at least +20 ps at SS | met, +23.3 ps at SS, +121.8 ps at TT, +160.4 ps at FF (1.1: +10.1 at SS) | R31 |
+| Hold, every mode and corner | 0 ps | met, +3.2 ps worst (FF), +10.0 ps at TT, +21.2 ps at SS (1.1: +8.3 at FF) | R31 |
+| Shift mode (10 ns) | setup and hold | met, +4,354.8 ps setup and +3.2 ps hold worst | R31 |
+| Ingress and drain port budgets | 250 ps and 360 ps | met (inside the setup figures) | R31 |
+| Handshake crossings | 5 ns, synchronized | crossings check 11 of 11 | R31 |
+| Clock slew, every pin of every clock net | 60 ps at every corner (SDC clock-path limit); release 1.2 at most 55 ps at SS without splits after routing | 49.2 ps at SS, 38.7 ps at TT, 37.8 ps at FF; no net split by the routed repair (1.1: 58.1 ps at SS) | R31, route gate |
+| Enable setup at the clock gates | 0 ps | +29.9 ps worst of 130 gates, at a drain port gate (flow's final timing at SS) | R31 |
+| SLVT share | at most 25% of cells | 21.71% | R31 own checks |
+| Static IR drop, `VDD` | 2.4% at the workload, release 1.2 aims at 2.2% | 1.00% (6.32 mV) | R31 |
+| Static IR drop, `VDD_SW` | 2.4% at the workload, release 1.2 aims at 2.2% | 1.96% (12.3 mV) | R31 |
+| Static IR drop, `VSS` | 2.4% at the workload, release 1.2 aims at 2.2% | 2.22% (14.0 mV), over release 1.2's aim by 0.02 points (1.1: 1.63%) | R31 |
+| Power at the workload | release 1.2: at most 1.1's 231.1 mW at SS, spares included | met, 229.9 mW at SS | R31 |
+| Die area | at most 84,700 um2 | 84,681 um2 (356.4 by 237.6 um) | R31 |
+| Router DRC markers, DRC deck, LVS | 0, pass, pass | 0 after the routed repair; DRC deck 3 of 3, LVS 7 of 7 | R31 |
+| Sustained throughput, ingress | at least 0.7 beats/cycle | 0.929 (RTL simulation) | R31 bench |
+| Sustained throughput, drain | at least 0.7 beats/cycle | 0.826 (RTL simulation) | R31 bench |
+| First-byte latency, uncontended | at most 14 cycles | 12 cycles | R31 bench |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R31 |
+| Coverage | 90% of lines and branches | met, 100% and 100% with listed exclusions | R31 |
+| Placed cells | at most 160,000; release 1.2 at most 95,839, spares included | met, 87,478 without taps and fill, 910 spares among them (1.1: 95,839), 70,550 synthesized | R31 |
+
+Release 1.2's own targets, against R29:
+
+| Figure | Release 1.2 | R31 | R29 |
+|---|---|---|---|
+| Global route overflow before any repair | 0 tracks | 0 (0 after the repair too) | about 786 |
+| Hold repair buffers | at most 3,000 | 1,502 | 6,026 |
+| Spare cells | about 1% of placed cells | 910 (767 switched, 143 always-on) | none |
+| Window flag copies in the final netlist | 8 of 8 | 8 of 8 | 7 of 8 |
 
 The planned size of about 80,000 cells was an estimate made before the
 first synthesis. Sixteen contexts is the smallest size the specification
@@ -61,7 +76,9 @@ allows (record R01). Release 1.1 took the count from 112,365 to 95,839
 and the power from 249.7 to 231.1 mW, mostly through clock gates designed
 in the RTL on wide register groups (R22): registers now draw 18.9 mW against
 29.9. Record R24 gives the cells by kind and the power by group of R25
-against R13 and R15, and record R26 to R29 those of R29.
+against R13 and R15, and record R26 to R29 those of R29. Release 1.2 took
+the count to 87,478 with 910 spares in it, mostly by repairing hold once on
+the routed design (record R30).
 
 ## Building
 
@@ -75,21 +92,26 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make final` | scan stitching, clock tree, global and detailed routing, the repair on the routed design, fill and extraction |
 | `make all` | the final layout, its GDS, pictures and the bump feed points for IR analysis |
 | `make signoff` | everything above from a clean build, then the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the figures |
-| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, domains, vias between supply layers, each of E2, E3, domains and vias on its bad inputs, route gate and equivalence, on the final layout |
+| `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, domains, vias between supply layers, each of E2, E3, domains and vias on its bad inputs, route gate, equivalence, window flag copies, the spare cells and the base-layer GDS compare on their bad inputs, on the final layout |
 | `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of each mode, UPF). All but the GDS are read back: the abstract by the layout tool, the Liberty models and the netlist with SPEF by the timer, the power netlist against the UPF's domains, and the UPF onto the power netlist (domains, supplies, no switch, isolation) by the layout tool |
 | `make check-views-pg-fault`, `make check-views-upf-fault` | the power netlist and UPF read-backs on their bad inputs (a switched cell's power pin on `VDD`, a switched domain of the data banks alone); each must fail |
 | `make check-route` | the route gate: macros, supplies, wiring, router markers, constraints and slack, held against `signoff/pending` |
 | `make check-window-flags` | each of the eight copies of the write path's window flags has a driver of its own, in the synthesized and the final netlist |
 | `make hold-census` | the hold buffers of the final layout counted by the family of the hold path each one serves, with the slack each path would have without them (`HOLD_DB` picks another stage's database); fails when a buffer fits no family |
+| `make spare-cells`, `make check-spare-cells-fault` | the spare cells of the final layout by domain, island, cell and place, checked for ties, fixed placement, domain, clock and open outputs; and the check on a copy with one input off its tie and one with a switched spare in the always-on strip, each of which must fail |
+| `make gds-base-compare GDS_A=... GDS_B=...`, `make check-gds-base-fault` | two GDS files compared on every layer that a metal-only fix must leave alone; and the compare of the final GDS against itself and a copy with changed metal, which must pass, and against a copy with one flop moved by a site, which must fail |
 | `make equiv` | the final netlist proved equal to the RTL |
-| `make bench` | the testbench in the four-state simulator |
+| `make equiv-drain-port` | the drain port with its clock-gated register proved equal to its enable-hold form |
+| `make check-ordering`, `make check-ordering-fault` | the testbench on the RTL with a bound check that no drain read uses a byte whose bank write is still in flight; and the same on a copy of the RTL whose banks 12 to 15 write one edge late, which must fail |
+| `make bench` | the testbench in the four-state simulator; fails unless its log ends in BENCH PASS |
 | `make bench-sizes` | the testbench at 64 and 80 contexts |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make ci` | the continuous-integration checks |
 
 The test command is `make ci`. `.ci/run` installs the packages it needs and
 calls it. It runs sign-off of the sources, testbench and coverage, the
-mutants, the flow through routing, early sign-off of the placement, the
+ordering check and its fault target, the mutants, the flow through routing
+(which stops before detailed routing on any global route overflow), early sign-off of the placement, the
 floorplan check, the route gate and the equivalence proof.
 
 The project needs these tools on the machine: the sign-off command
@@ -122,24 +144,25 @@ E2 runs the final netlist through a power cycle in Icarus with every
 switched net unknown while off, and E3 checks that every net leaving the
 switched region passes a clamp. E2 takes its switched cells from the final
 database: the members of the `PD_SW` group, which must be exactly the cells
-with a signal pin on `VDD_SW` (80,387 in R29, 168 of them named outside
+with a signal pin on `VDD_SW` (74,368 in R31, 867 of them named outside
 `u_switched` by layout). The domains check holds every cell's supply pins
 to its domain and to the M1 rails under them, clamps included, and the
 supply via check finds every same-net overlap of adjacent grid layers that
 a cut fits in and fails where one has no via.
 
-Each of these was seen to fail on a bad input in R15, and again in R25 and R29: `make
+Each of these was seen to fail on a bad input in R15, and again in R25, R29 and R31: `make
 check-e2-fault` turns the output valid clamp into an OR (E2 fails at cycle
 14 on an unknown `drain_tvalid`), `make check-e2-cells-fault` leaves the
 first switched cell named outside `u_switched` out of the list and out of
 the group in a copy of the database, `make check-e3-fault` removes a clamp,
 `make check-domains-fault` moves a clamp onto a switched row, and `make
 check-supply-vias-fault` removes one `VSS` via stack. The other own checks
-passed on R29: scan shift through all 20 chains, the four-state reset run,
-SLVT share (20.47%), the floorplan check (15 items, and the utilization at
-the floorplan listed as open), the route gate (36 of 36, clock slew at every
-pin of every clock net included) and the equivalence proof of the final
-netlist. The floorplan check reports an item listed under its own name in
+passed on R31: scan shift through all 20 chains, the four-state reset run,
+SLVT share (21.71%), the floorplan check (15 items, and the utilization at
+the floorplan listed as open), the route gate (39 of 39, clock slew at every
+pin of every clock net and the 55 ps bound at SS included), the equivalence
+proof of the final netlist, the eight window flag copies, the 910 spare cells
+and the base-layer GDS compare, each of the last two with its bad inputs. The floorplan check reports an item listed under its own name in
 `signoff/pending` as open, and fails on it once the row is taken out.
 
 The domains check also places every clock gate: the switched domain's own
@@ -201,7 +224,7 @@ and data nets over their slew limit moved to M6 and M7 in the routed repair
 driver (R28c).
 
 Its layout was made from a clean checkout of commit 7ebd3c2 and judged in
-R29: SIGNOFF PASS with 28 checks passed, and every own check passed. It meets every target of 1.1: 95,839 placed cells, 231.1 mW at SS, +10.1 ps setup at SS, IR drop of at most 1.76%, clock slew of at most 58.1 ps, and the rest as in the table above. The figures of R29 are recorded in `runs/signoff.csv`,
+R29: SIGNOFF PASS with 28 checks passed, and every own check passed. It meets every target of 1.1: 95,839 placed cells, 231.1 mW at SS, +10.1 ps setup at SS, IR drop of at most 1.76%, clock slew of at most 58.1 ps, and the rest of 1.1's targets. The figures of R29 were recorded in `runs/signoff.csv` at commit 06a481f,
 and the later commits on main change only documents. A clean clone of commit 7ebd3c2 ran `.ci/run` with an empty home folder and passed in 16 minutes, and its final layout equals R29's byte for byte.
 `make views` on R29's layout wrote every view and read each back, the power
 netlist and the UPF included, with the timing models within 0.4 ps of the
@@ -209,32 +232,63 @@ netlist at the ports. The release bars were run with `signoff run --release` on 
 commit 06a481f and ended in SIGNOFF PASS with 29 checks passed, the recorded
 figures among them (67 minutes).
 
+### 1.2
+
+Release 1.2 (margin and routability) moves the valid group to the core's east
+edge and the east bank pairs beside the always-on strip, so that no bank's
+data crosses a macro group, and the global route has no overflow before or
+after its repair; detailed routing now starts only from an empty congestion
+report (record R30). Hold is repaired once, on the extracted routed design,
+padding only the ends that miss, which took the hold buffers from 6,026 to
+1,502. The clock tree is built to 55 ps at SS with its enable gates beside
+their registers and long nets split before detailed routing, never after.
+The drain port register is clocked through twelve gates beside its pins, and
+`drain_tready` enters at the middle of the drain row. The window flag gates
+are kept, and their check is an own check. 910 spare cells stand in fixed
+islands in both domains for metal-only fixes (design plan, Spare cells), with
+a check of their ties and places and a compare of two GDS files on the layers
+that such a fix must leave alone. A check bound into the testbench holds every
+drain read after the bank writes it relies on (`make check-ordering`).
+
+Its layout was made from a clean checkout of commit 3f86e80 and judged in
+R31: SIGNOFF PASS with 28 checks passed, and every own check passed. The
+figures of R31 are recorded in `runs/signoff.csv`. `make views` on R31's layout wrote every view and read each back, the power
+netlist and the UPF included, with the timing models within 0.5 ps of the
+netlist at the ports.
+
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 9b47d51 | R13, SIGNOFF PASS |
 | 1.0.1 | 557110f, figures in 8518e3d | R15, SIGNOFF PASS |
 | 1.1 | 7ebd3c2, figures and documents on main after it | R29, SIGNOFF PASS, 28 checks |
+| 1.2 | 3f86e80, figures and documents on main after it | R31, SIGNOFF PASS, 28 checks |
 
 ## Open items
 
 `signoff/pending` lists the project's own open rows. Known weaknesses and
 checks that stand open:
 
-- setup keeps +10.1 ps at SS, and the gated clock tree sits 58.1 ps at its
-  worst pin against 60 ps;
+- `VSS` drops 2.22% at the workload, 0.02 points over release 1.2's aim of
+  2.2% (the limit is 2.4%), at valid macro 3 on the group's east end, 23 um
+  from the nearest `VSS` bump column; no change aimed at it alone was tried;
+- hold at FF keeps +3.2 ps (1.1: +8.3 ps), since hold repair now pads only
+  the ends that miss its 8 ps margin and sign-off reads about 3 ps less than
+  the flow;
+- the registers of banks 14 and 15 stand 70 to 89 um from their pins, west of
+  bank 12, since their line data and gather lie at the bend; no wire of
+  theirs crosses a macro group;
+- 778 of the 1,502 hold buffers sit on ingress bus inputs, whose registers
+  are clocked about 27 ps after the port's reference register;
+- the spare flops are off the scan chains and clocked by their domain's tree,
+  and no metal-only fix has yet been made with the spares or checked with the
+  base-layer compare on a real pair of layouts;
 - three mutants that R25's draw found survive the locked testbench in the
   RTL of 1.1 (context table end update, scanner mask clear select, scan-out
-  isolation); R29's draw did not pick them. They are listed to be tested
-  once the testbench may change;
-- the window flag check finds seven of the eight flag copies in R29's final
-  netlist, since the routed repair rebuilt the eighth;
-- the utilization at the floorplan is 59.8% against the 63% at which the
+  isolation); R31's draw set two of them aside, as `signoff/pending` lists them. They are
+  listed to be tested once the testbench may change;
+- the utilization at the floorplan is 59.6% against the 63% at which the
   outline was sized, since the gated netlist is smaller;
-- the east banks' read and write registers stand west of the valid group,
-  so their data crosses the group on M6 (design review row 35); registers
-  fixed beside the banks moved the long wires to the write path's line data
-  (R26b, R26e), and a write path change for it was not tried;
-- the clock net split in the routed repair changes its branches' latency by
+- a clock net split on the global routes changes its branches' latency by
   the lighter load alone; that skew was judged only through the layout's
   timing;
 - the sign-off command's slew check does not read the SDC's clock-path
