@@ -225,6 +225,84 @@ paths and 32 between registers of different clock gates. The ingress ones
 stand because the ingress registers' clock arrives about 27 ps (median) after
 the port's reference register, which the port budget fixes.
 
+Cells by kind (``scripts/cell_census.py`` on the final netlists) and power by
+group at SS over the workload (``scripts/power_groups.py`` on the sign-off
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - R29
+     - R31
+   * - flops
+     - 19,432
+     - 19,432
+   * - enable holds
+     - 4,487
+     - 4,835
+   * - inverters on a flop output
+     - 5,772
+     - 6,276
+   * - other synthesis logic
+     - 39,943
+     - 38,461
+   * - setup repair
+     - 11,154
+     - 7,531
+   * - hold repair
+     - 6,026
+     - 1,502
+   * - electrical repair
+     - 3,487
+     - 3,979
+   * - remapping
+     - 2,364
+     - 1,702
+   * - clock tree
+     - 2,406
+     - 2,188
+   * - clock gates
+     - 118
+     - 130
+   * - port buffers and scan cells of layout
+     - 689
+     - 711
+   * - spare cells, switched and always-on
+     - none
+     - 767 and 143
+   * - total
+     - 95,878
+     - 87,657
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - R29
+     - R31
+   * - macros, from Liberty and as the limits state
+     - 125.15 + 49.60
+     - 124.81 + 49.60
+   * - registers
+     - 18.85
+     - 18.74
+   * - clock tree
+     - 11.64
+     - 11.29
+   * - combinational
+     - 13.43
+     - 14.38
+   * - repair buffers
+     - 11.84
+     - 10.39
+   * - port buffers
+     - 0.63
+     - 0.72
+   * - total
+     - 231.14
+     - 229.93
+
 What was not tried or not checked
 ---------------------------------
 
