@@ -254,7 +254,9 @@ Its layout was made from a clean checkout of commit 3f86e80 and judged in
 R31: SIGNOFF PASS with 28 checks passed, and every own check passed. The
 figures of R31 are recorded in `runs/signoff.csv`. `make views` on R31's layout wrote every view and read each back, the power
 netlist and the UPF included, with the timing models within 0.5 ps of the
-netlist at the ports.
+netlist at the ports. A clean clone of commit ae778ad ran `.ci/run` with an
+empty home folder and passed in 14 minutes, and its final layout equals R31's
+byte for byte.
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
