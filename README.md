@@ -256,7 +256,9 @@ figures of R31 are recorded in `runs/signoff.csv`. `make views` on R31's layout 
 netlist and the UPF included, with the timing models within 0.5 ps of the
 netlist at the ports. A clean clone of commit ae778ad ran `.ci/run` with an
 empty home folder and passed in 14 minutes, and its final layout equals R31's
-byte for byte.
+byte for byte. The release bars were run with `signoff run --release` on the
+R31 build at commit 3f86e80 with R31's recorded figures, and ended in SIGNOFF
+PASS with 29 checks passed, the recorded figures among them (86 minutes).
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
