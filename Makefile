@@ -253,3 +253,4 @@ include ci.mk
 # Sign-off and the own checks of the final layout
 include signoff.mk
 include views.mk
+include eco.mk

@@ -383,7 +383,7 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
    * - ``0x0000``
      - ``ID``
      - R
-     - ``0x52414201``
+     - ``0x52414202``. ``[7:0]`` is the layout revision (1 in release 1.2)
    * - ``0x0004``
      - ``PARAMS``
      - R
@@ -391,7 +391,8 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
    * - ``0x0008``
      - ``POWER``
      - R
-     - ``[1:0]`` state: 0 on, 1 going down, 2 off, 3 coming up
+     - ``[1:0]`` state: 0 on, 1 going down, 2 off, 3 coming up.
+       ``[2]`` ``RESTORED``, cleared by the read. ``[31:3]`` read 0
    * - ``0x000C``
      - ``SCRATCH``
      - R/W
@@ -429,6 +430,28 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
      - R
      - configuration packets received, malformed ones included. A read
        of this counter counts its own packet
+
+This is revision 2 of the registers, made as a metal-only change on the
+base layers of revision 1. Revision 1 (release 1.2) reads ``ID`` as
+``0x52414201`` and has no ``RESTORED`` bit, so ``POWER`` ``[31:2]`` read 0
+there.
+
+``RESTORED`` tells software that the switched rail has been cycled, so every
+context must be started again. It is set in the cycle in which the power
+state goes from 3 (coming up) to 0 (on), and so also at the first power-up
+after ``rst_core_n``, which clears it. A read of ``POWER`` takes its value in
+the cycle in which the configuration unit decodes the packet, and clears the
+bit in that same cycle. The response may leave any number of cycles later,
+behind the response queue, the drain port's round robin and
+``drain_tready``, and nothing happens to the bit when it does. With ingress
+and the configuration unit idle, a packet whose beat is transferred at
+rising edge ``n`` of ``clk_core`` is decoded in the cycle from edge ``n + 1``
+to edge ``n + 2``. A restore in the decode cycle itself (the power state
+reaches 0 at edge ``n + 2``) is not in that response, which reads state 3,
+and leaves the bit set for the next read. A restore is therefore reported
+by the first ``POWER`` read decoded after its cycle, in any power state, and
+several restores between two reads give one report. A malformed packet
+(status 6) neither returns nor clears the bit.
 
 Context registers sit at ``0x1000 + 16 x context`` and are read through the
 switched domain. For these the context is taken from the address, and status
