@@ -4,6 +4,7 @@ EQUIV_OUT ?= $(FLOW)/equiv
 EQUIV_SYNTH_NETLIST ?= $(FLOW)/synth/$(TOP).synth.v
 EQUIV_FINAL_NETLIST ?= $(FLOW)/final/$(TOP).v
 EQUIV_STAGES ?= $(FLOW)/synth/stages
+EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_REMOVED_PORTS := scan_out
 EQUIV_CPUS ?= 0-2
 EQUIV_THREADS ?= 3
@@ -23,12 +24,12 @@ $(FLOW)/synth/stages/hints.lec: $(FLOW)/synth/$(TOP).synth.v
 
 # Reference
 # Scan outputs are tied low in the RTL and driven by the chains in layout, so they leave both designs.
-$(EQUIV_OUT)/ref/$(TOP).ref.v: $(RTL_FILES) $(KIT) tools/equiv.mk
+$(EQUIV_OUT)/ref/$(TOP).ref.v: $(EQUIV_RTL) $(KIT) tools/equiv.mk
 	@mkdir -p $(@D)
 	@echo "equiv: reference from the RTL, log in $(@D)/ref.log"
 	@taskset -c $(EQUIV_CPUS) gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
-	    --findings $(@D)/findings.txt -o $(abspath $@) $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	    --findings $(@D)/findings.txt -o $(abspath $@) $(EQUIV_RTL) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 
 # $(call equiv_job,NAME,NETLIST,WALL): proves NETLIST against the reference in $(EQUIV_OUT)/NAME
