@@ -30,3 +30,37 @@ eco-bench: $(ECO_SRC)/patched
 	@grep "^BENCH" $(ECO)/bench/sim.log
 	@grep -qx "BENCH PASS" $(ECO)/bench/sim.log && ! grep -q "BENCH FAIL" $(ECO)/bench/sim.log \
 	    || { echo "eco-bench: no BENCH PASS, or a BENCH FAIL, in $(ECO)/bench/sim.log"; exit 1; }
+
+# The change list applied to release 1.2's final database, which make rebuilds from the frozen RTL and
+# scripts, and the touched nets routed again
+ECO_LAYOUT := $(ECO)/layout
+$(ECO_LAYOUT)/inputs.key: $(FLOW)/final/$(TOP).odb eco/apply_changes.tcl eco/changes.txt $(LAYOUT) $(GEOMETRY) $(LOAD) FORCE
+	$(call stage_key,$^,$(PNR_VERSION))
+$(ECO_LAYOUT)/$(TOP).odb: $(ECO_LAYOUT)/inputs.key
+	$(call run_stage,eco_layout,$(PNR) eco/apply_changes.tcl,STAGE_INPUT_DB=$(abspath $(FLOW)/final/$(TOP).odb) \
+	    ECO_CHANGES=$(abspath eco/changes.txt))
+$(ECO_LAYOUT)/$(TOP).def $(ECO_LAYOUT)/$(TOP).v: $(ECO_LAYOUT)/$(TOP).odb
+
+# GDS of the changed layout
+$(ECO_LAYOUT)/$(TOP).gds: $(ECO_LAYOUT)/$(TOP).odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_LAYOUT)/$(TOP).def $@ > $(ECO_LAYOUT)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_LAYOUT)/$(TOP).odb
+eco-gds: $(ECO_LAYOUT)/$(TOP).gds
+
+# Synthesis of the patched RTL, the reference of the equivalence checks
+$(ECO)/synth/inputs.key: $(ECO_SRC)/patched tools/synth.tcl $(KIT) $(SDC) FORCE
+	$(call stage_key,$(ECO_RTL_FILES) tools/synth.tcl $(KIT) $(SDC),$(SYNTH_VERSION))
+$(ECO)/synth/$(TOP).synth.v: $(ECO)/synth/inputs.key
+	$(call run_stage,synth,$(SYNTH),RTL_FILES="$(abspath $(ECO_RTL_FILES))")
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth/$(TOP).synth.v
+
+# The changed layout's netlist proved equal to the patched RTL; only a pass (exit 0) counts
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SRC)/patched $(ECO)/synth/$(TOP).synth.v $(ECO_LAYOUT)/$(TOP).odb
+	$(MAKE) equiv EQUIV_OUT=$(ECO)/equiv EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO)/synth/stages \
+	    EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v

@@ -13,6 +13,11 @@ if {[info exists ::env(CHECK_SDC)]} {
     set sdc_file [file normalize $::env(CHECK_SDC)]
 }
 set pending_file $root/signoff/pending
+# Rows are read for this configuration's name, the design's unless CHECK_NAME gives another
+set check_name $top
+if {[info exists ::env(CHECK_NAME)]} {
+    set check_name $::env(CHECK_NAME)
+}
 if {[info exists ::env(PENDING)]} {
     set pending_file [file normalize $::env(PENDING)]
 }
@@ -49,7 +54,7 @@ proc pending_row {check {item ""}} {
         if {$row eq "" || [string index $row 0] eq "#"} continue
         set key [lindex [split $row] 0]
         lassign [split $key :] name key_check key_item
-        if {![string match $name $::top] || $key_check ne $check} continue
+        if {![string match $name $::check_name] || $key_check ne $check} continue
         if {$key_item ne "" && $item ne "" && ![string match $key_item $item]} continue
         return $key
     }

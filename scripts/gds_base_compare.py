@@ -21,6 +21,8 @@ parser.add_argument("gds_a")
 parser.add_argument("gds_b")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--tile", type=float, default=60.0, help="tile edge in um")
+parser.add_argument("--list-rewired", action="store_true",
+                    help="also compare the rewirable layers and list those that differ, without judging them")
 arguments = parser.parse_args()
 
 
@@ -66,15 +68,11 @@ print(f"left out as rewirable: {' '.join(f'{layer}/{datatype}' for layer, dataty
 if not base:
     fail("no base layer with shapes in either file")
 
-# Flat XOR of each base layer, in tiles
+# Flat XOR of a layer, in tiles: the merged difference
 frame = top_a.dbbox().enlarged(1.0, 1.0) + top_b.dbbox().enlarged(1.0, 1.0)
-faults = 0
-for key in base:
-    name = f"{key[0]}/{key[1]}"
-    if key not in layers_a or key not in layers_b:
-        print(f"MISSING {name}: shapes only in {'A' if key in layers_a else 'B'}")
-        faults += 1
-        continue
+
+
+def difference_of(key):
     processor = db.TilingProcessor()
     processor.dbu = layout_a.dbu
     processor.frame = frame
@@ -85,17 +83,41 @@ for key in base:
     difference = db.Region()
     processor.output("o", difference)
     processor.queue("_output(o, a ^ b)")
-    processor.execute(f"XOR of {name}")
+    processor.execute(f"XOR of {key[0]}/{key[1]}")
     difference.merge()
-    count = difference.count()
-    if count:
-        box = difference.bbox()
-        area = difference.area() * layout_a.dbu ** 2
-        print(f"DIFF {name}: {count} polygons, {area:.4f} um2, within ({box.left * layout_a.dbu:.3f}, "
-              f"{box.bottom * layout_a.dbu:.3f}) to ({box.right * layout_a.dbu:.3f}, {box.top * layout_a.dbu:.3f})")
+    return difference
+
+
+def describe(difference):
+    box = difference.bbox()
+    area = difference.area() * layout_a.dbu ** 2
+    return (f"{difference.count()} polygons, {area:.4f} um2, within ({box.left * layout_a.dbu:.3f}, "
+            f"{box.bottom * layout_a.dbu:.3f}) to ({box.right * layout_a.dbu:.3f}, {box.top * layout_a.dbu:.3f})")
+
+
+faults = 0
+for key in base:
+    name = f"{key[0]}/{key[1]}"
+    if key not in layers_a or key not in layers_b:
+        print(f"MISSING {name}: shapes only in {'A' if key in layers_a else 'B'}")
+        faults += 1
+        continue
+    difference = difference_of(key)
+    if difference.count():
+        print(f"DIFF {name}: {describe(difference)}")
         faults += 1
     else:
         print(f"SAME {name}")
+
+# Rewirable layers, listed only
+if arguments.list_rewired:
+    for key in rewired:
+        name = f"{REWIRED[key[0]]} {key[0]}/{key[1]}"
+        if key not in layers_a or key not in layers_b:
+            print(f"REWIRED {name}: shapes only in {'A' if key in layers_a else 'B'}")
+            continue
+        difference = difference_of(key)
+        print(f"REWIRED {name}: {describe(difference)}" if difference.count() else f"UNCHANGED {name}")
 
 print(f"{len(base)} base layers compared in {time.time() - start:.0f} s")
 if faults:

@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--report", help="report file, written only when every check passes")
 parser.add_argument("--lef", nargs="*", help="cell LEF files (default: the kit's)")
+parser.add_argument("--changes", help="change list of a metal-only change: its spares are held to the list")
 arguments = parser.parse_args()
 
 
@@ -90,6 +91,21 @@ def read_def(path):
     return sections, rows
 
 
+# Change list: pin to its net after the change
+changed = {}
+if arguments.changes:
+    if not os.path.exists(arguments.changes):
+        fail(f"no change list {arguments.changes}")
+    for number, line in enumerate(open(arguments.changes), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) < 6:
+            fail(f"{arguments.changes}:{number}: line not read: {line.strip()}")
+        changed[(fields[0], fields[1])] = fields[3]
+    if not changed:
+        fail(f"no change read from {arguments.changes}")
+
 if not os.path.exists(arguments.def_file):
     fail(f"no DEF {arguments.def_file}")
 sections, rows = read_def(arguments.def_file)
@@ -100,7 +116,7 @@ if not sections["COMPONENTS"] or not sections["NETS"]:
 components = {}
 for statement in sections["COMPONENTS"]:
     head, plus = statement["head"], statement["plus"]
-    name, master = head[1], head[2]
+    name, master = head[1].replace("\\", ""), head[2]
     status, location, orient = None, None, None
     for index, token in enumerate(plus):
         if token in ("PLACED", "FIXED", "COVER", "UNPLACED"):
@@ -115,7 +131,7 @@ def connections(tokens):
     pairs = []
     for index, token in enumerate(tokens):
         if token == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
-            pairs.append((tokens[index + 1], tokens[index + 2]))
+            pairs.append((tokens[index + 1].replace("\\", ""), tokens[index + 2]))
     return pairs
 
 
@@ -265,12 +281,17 @@ for name, (domain, island, cell) in sorted(spares.items()):
     if fault:
         faults.append(f"{name}: {fault}")
 
-    # Pins: every input on a tie of its own island, the flop's clock on a clock net, outputs open
+    # Pins: every input on a tie of its own island, the flop's clock on a clock net, outputs open, but for
+    # the pins that the change list connects
     ties = {tie for tie in islands[(domain, island)] if spares[tie][2] in TIE_PINS}
     for pin, info in pins_of[master].items():
         if info["use"] in ("POWER", "GROUND"):
             continue
         net = net_of.get((name, pin))
+        if (name, pin) in changed:
+            if net != changed[(name, pin)]:
+                faults.append(f"{name}: {pin} on {net or 'nothing'}, the change list gives {changed[(name, pin)]}")
+            continue
         if cell in TIE_PINS:
             if pin != TIE_PINS[cell]:
                 continue
@@ -278,7 +299,7 @@ for name, (domain, island, cell) in sorted(spares.items()):
                 faults.append(f"{name}: tie output {pin} open")
                 continue
             for instance, load_pin in net_pins[net]:
-                if instance not in islands[(domain, island)]:
+                if instance not in islands[(domain, island)] and changed.get((instance, load_pin)) != net:
                     faults.append(f"{name}: tie net {net} reaches {instance}/{load_pin} outside its island")
             continue
         if info["direction"] == "OUTPUT":
@@ -293,6 +314,14 @@ for name, (domain, island, cell) in sorted(spares.items()):
                    if instance in ties and driver_pin == TIE_PINS[spares[instance][2]]] if net else []
         if not drivers:
             faults.append(f"{name}: input {pin} has no tie of its island ({net or 'open'})")
+
+# Pins of other cells that the change list moves
+for (instance, pin), net in sorted(changed.items()):
+    if instance not in components:
+        faults.append(f"{instance}: in the change list, not in the DEF")
+    elif instance not in spares and net_of.get((instance, pin)) != net:
+        faults.append(f"{instance}: {pin} on {net_of.get((instance, pin)) or 'nothing'}, the change list gives {net}")
+used = {instance for instance, _ in changed if instance in spares}
 
 # Ties inside their islands, on the island's row
 for (domain, island), names in sorted(islands.items()):
@@ -320,6 +349,17 @@ for domain in ("sw", "ao"):
                  + f" {sum(counts[(domain, kind)] for kind in kinds):12d}")
 lines.append(f"{'total':11s}" + "".join(f" {counts[('sw', kind)] + counts[('ao', kind)]:12d}" for kind in kinds)
              + f" {len(spares):12d}")
+if arguments.changes:
+    used_counts = collections.Counter((spares[name][0], spares[name][2]) for name in used)
+    lines += ["", "used by the change list"]
+    for domain in ("sw", "ao"):
+        lines.append(f"{DOMAINS[domain]:11s}" + "".join(f" {used_counts[(domain, kind)]:12d}" for kind in kinds)
+                     + f" {sum(used_counts[(domain, kind)] for kind in kinds):12d}")
+    lines += ["", "free"]
+    for domain in ("sw", "ao"):
+        lines.append(f"{DOMAINS[domain]:11s}" + "".join(f" {counts[(domain, kind)] - used_counts[(domain, kind)]:12d}"
+                                                        for kind in kinds)
+                     + f" {sum(counts[(domain, kind)] - used_counts[(domain, kind)] for kind in kinds):12d}")
 lines += ["", f"islands: {sum(1 for key in islands if key[0] == 'sw')} in PD_SW, "
           f"{sum(1 for key in islands if key[0] == 'ao')} in PD_AO", "",
           "domain island        x        y  cells (island's lower left, um)"]
@@ -328,14 +368,16 @@ for (domain, island), names in sorted(islands.items()):
     if placed:
         lines.append(f"{DOMAINS[domain]:6s} {island:6d} {min(x for x, _ in placed) / units:8.3f} "
                      f"{min(y for _, y in placed) / units:8.3f} {len(names):6d}")
-lines += ["", "instance                                   master                       status          x        y orient"]
+lines += ["", "instance                                   master                       status          x        y orient"
+          + ("  use" if arguments.changes else "")]
 for name, (domain, island, cell) in sorted(spares.items(), key=lambda item: (item[1][0], item[1][1], item[0])):
     component = components[name]
     x, y = component["location"] or (0, 0)
+    use = ("  used" if name in used else "  free") if arguments.changes else ""
     lines.append(f"{name:42s} {component['master']:28s} {component['status'] or '-':8s} {x / units:9.3f} "
-                 f"{y / units:8.3f} {component['orient'] or '-'}")
+                 f"{y / units:8.3f} {component['orient'] or '-'}{use}")
 
-print("\n".join(lines[:lines.index("") + 6]))
+print("\n".join(lines[:next(index for index, line in enumerate(lines) if line.startswith("islands:"))]))
 for fault in faults[:20]:
     print(f"  {fault}")
 if faults:
@@ -344,5 +386,9 @@ if arguments.report:
     with open(arguments.report + ".new", "w") as channel:
         channel.write("\n".join(lines) + "\n")
     os.replace(arguments.report + ".new", arguments.report)
-print(f"SPARE CELLS PASS: {len(spares)} spare cells in {len(islands)} islands, tied, fixed, in their domains, "
-      f"outputs open")
+if arguments.changes:
+    print(f"SPARE CELLS PASS: {len(spares)} spare cells in {len(islands)} islands, fixed and in their domains; "
+          f"{len(used)} used as the change list gives, {len(spares) - len(used)} tied with outputs open")
+else:
+    print(f"SPARE CELLS PASS: {len(spares)} spare cells in {len(islands)} islands, tied, fixed, in their domains, "
+          f"outputs open")
