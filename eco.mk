@@ -64,3 +64,33 @@ eco-synth: $(ECO)/synth/$(TOP).synth.v
 eco-equiv: $(ECO_SRC)/patched $(ECO)/synth/$(TOP).synth.v $(ECO_LAYOUT)/$(TOP).odb
 	$(MAKE) equiv EQUIV_OUT=$(ECO)/equiv EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO)/synth/stages \
 	    EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v
+
+# Checks of the changed layout
+ECO_DB := $(ECO_LAYOUT)/$(TOP).odb
+ECO_CHECKS := $(ECO)/checks
+.PHONY: eco-spare-cells eco-gds-compare eco-e3 eco-domains eco-route eco-own-checks
+
+# Spares used as the change list gives, the others still tied with open outputs, by domain
+eco-spare-cells: $(ECO_DB)
+	python3 scripts/spare_cells.py $(ECO_LAYOUT)/$(TOP).def --changes eco/changes.txt \
+	    --report $(ECO_LAYOUT)/spare_cells.rpt
+
+# Base layers of the changed GDS against release 1.2's from the same build, and the masks that changed
+eco-gds-compare: $(ECO_LAYOUT)/$(TOP).gds $(FLOW)/final/$(TOP).gds
+	@mkdir -p $(ECO_CHECKS)
+	$(GDS_COMPARE) --list-rewired $(FLOW)/final/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds > $(ECO_CHECKS)/gds_compare.log 2>&1 \
+	    || { cat $(ECO_CHECKS)/gds_compare.log; exit 1; }
+	@grep -E "^(SAME|DIFF|MISSING|REWIRED|UNCHANGED|GDS BASE)" $(ECO_CHECKS)/gds_compare.log
+
+# Isolation and power domains of the changed database
+eco-e3: $(ECO_DB)
+	env CHECK_DB=$(abspath $(ECO_DB)) $(PNR) scripts/check_isolation.tcl
+eco-domains: $(ECO_DB)
+	env STAGE_INPUT_DB=$(abspath $(ECO_DB)) TOP=$(TOP) $(PNR) scripts/check_domains.tcl
+
+# Route gate on the changed database, against the change's open items
+eco-route: $(ECO_DB)
+	env STAGE_INPUT_DB=$(abspath $(ECO_DB)) ROUTER_DRC=$(abspath $(ECO_LAYOUT)/drc.rpt) TOP=$(TOP) \
+	    CHECK_NAME=$(TOP)_eco CHECK_OUT=$(abspath $(ECO_CHECKS)/route) $(PNR) scripts/check_route.tcl
+
+eco-own-checks: eco-spare-cells eco-gds-compare eco-e3 eco-domains eco-route eco-equiv
