@@ -59,11 +59,30 @@ $(ECO)/synth/$(TOP).synth.v: $(ECO)/synth/inputs.key
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth/$(TOP).synth.v
 
-# The changed layout's netlist proved equal to the patched RTL; only a pass (exit 0) counts
-.PHONY: eco-equiv
-eco-equiv: $(ECO_SRC)/patched $(ECO)/synth/$(TOP).synth.v $(ECO_LAYOUT)/$(TOP).odb
-	$(MAKE) equiv EQUIV_OUT=$(ECO)/equiv EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO)/synth/stages \
-	    EQUIV_FINAL_NETLIST=$(ECO_LAYOUT)/$(TOP).v
+# The changed layout's netlist proved equal to the patched RTL; only a pass (exit 0) counts. The checker's
+# copy of the netlist gives the spare flops the names of the registers they hold (eco/registers.txt).
+ECO_EQUIV := $(ECO)/equiv
+ECO_EQUIV_ARGS = EQUIV_OUT=$(ECO_EQUIV) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO)/synth/stages
+$(ECO_EQUIV)/input/$(TOP).v: $(ECO_LAYOUT)/$(TOP).odb eco/registers.txt eco/rename_registers.py
+	@mkdir -p $(@D)
+	python3 eco/rename_registers.py eco/registers.txt $(ECO_LAYOUT)/$(TOP).v $@
+
+.PHONY: eco-equiv eco-equiv-fault
+eco-equiv: $(ECO_SRC)/patched $(ECO)/synth/$(TOP).synth.v $(ECO_EQUIV)/input/$(TOP).v
+	$(MAKE) equiv $(ECO_EQUIV_ARGS) EQUIV_FINAL_NETLIST=$(ECO_EQUIV)/input/$(TOP).v
+
+# Release 1.2's final netlist, renamed the same way, against the patched RTL: it must end as a difference
+# (exit 1) or without an answer (exit 2), never as a pass or a refused job
+ECO_EQUIV_FAULT := $(ECO)/equiv_fault
+eco-equiv-fault: $(ECO_SRC)/patched $(ECO)/synth/$(TOP).synth.v $(FINAL_DB)
+	@mkdir -p $(ECO_EQUIV_FAULT)/input
+	python3 eco/rename_registers.py eco/registers.txt $(FINAL_NETLIST) $(ECO_EQUIV_FAULT)/input/$(TOP).v
+	@if $(MAKE) equiv EQUIV_OUT=$(ECO_EQUIV_FAULT) EQUIV_RTL="$(ECO_RTL_FILES)" EQUIV_STAGES=$(ECO)/synth/stages \
+	    EQUIV_FINAL_NETLIST=$(ECO_EQUIV_FAULT)/input/$(TOP).v EQUIV_WALL_S=$(EQUIV_FAULT_WALL_S); then \
+	    echo "ECO EQUIV FAULT FAIL: release 1.2's netlist was proved equal to the patched RTL"; exit 1; fi
+	@case "$$(cat $(ECO_EQUIV_FAULT)/final/exit_code)" in \
+	    1|2) echo "ECO EQUIV FAULT PASS: release 1.2's netlist is not proved equal to the patched RTL";; \
+	    *) echo "ECO EQUIV FAULT FAIL: the job could not run"; exit 1;; esac
 
 # Checks of the changed layout
 ECO_DB := $(ECO_LAYOUT)/$(TOP).odb
@@ -93,4 +112,16 @@ eco-route: $(ECO_DB)
 	env STAGE_INPUT_DB=$(abspath $(ECO_DB)) ROUTER_DRC=$(abspath $(ECO_LAYOUT)/drc.rpt) TOP=$(TOP) \
 	    CHECK_NAME=$(TOP)_eco CHECK_OUT=$(abspath $(ECO_CHECKS)/route) $(PNR) scripts/check_route.tcl
 
-eco-own-checks: eco-spare-cells eco-gds-compare eco-e3 eco-domains eco-route eco-equiv
+eco-own-checks: eco-spare-cells eco-gds-compare eco-e3 eco-domains eco-route eco-equiv eco-equiv-fault eco-e2 eco-e2-fault \
+    eco-scan-isolation
+
+# Everything that the change's sign-off configuration reads
+.PHONY: eco-build
+eco-build: eco-src eco-synth eco-layout eco-gds
+
+# Switched cells of the changed database, for E2
+$(ECO_LAYOUT)/switched_cells.txt: $(ECO_DB) scripts/switched_cells.tcl
+	env CHECK_DB=$(abspath $(ECO_DB)) SWITCHED_CELLS=$(abspath $@) $(PNR) scripts/switched_cells.tcl > $(ECO_LAYOUT)/switched_cells.log 2>&1 \
+	    || { tail -5 $(ECO_LAYOUT)/switched_cells.log; exit 1; }
+eco-e2: $(ECO_LAYOUT)/switched_cells.txt
+eco-e2-fault: $(SWITCHED_CELLS) $(FINAL_DB)

@@ -13,13 +13,20 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
     check-domains-gate-fault check-supply-vias check-supply-vias-fault spare-cells check-spare-cells-fault \
     gds-base-compare check-gds-base-fault
 
-# The sign-off command's verdict and the own checks are both reported, and either failing fails the target.
+# Release 1.2 is signed off first, then the metal-only change of release 1.3 is applied to its database and
+# signed off under its own configuration. Each verdict and each set of own checks is reported, and any
+# failure fails the target.
+ECO_SIGNOFF_OUT := build/signoff/eco
 signoff: all
 	@mkdir -p $(OWN) $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -60 $(SIGNOFF_OUT).log; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) eco-build || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -60 $(ECO_SIGNOFF_OUT).log; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 signoff-command: all
