@@ -4,9 +4,11 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
+.PHONY: ci ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-eco-bench ci-eco-mutants \
+    ci-eco-layout ci-eco-route ci-eco-equiv
 
-ci: ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv
+ci: ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-eco-bench ci-eco-mutants \
+    ci-eco-layout ci-eco-route ci-eco-equiv
 
 # Sources, testbench and coverage against the locked limits
 ci-bench:
@@ -37,3 +39,18 @@ ci-equiv: equiv
 # Testbench at 64 and 80 contexts, outside the sign-off command's mutant runs
 bench-sizes:
 	scripts/bench_sizes.sh
+
+# Release 1.3: the patched testbench on the patched RTL, its mutants, the change applied to the final
+# database, the route gate on it against the change's open items, and its netlist proved equal to the
+# patched RTL
+ci-eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ci-eco-bench
+
+ci-eco-mutants: eco-src
+	signoff run $(ECO_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-eco-mutants
+
+ci-eco-layout: eco-layout eco-spare-cells
+
+ci-eco-route: eco-route
+
+ci-eco-equiv: eco-equiv

@@ -125,3 +125,8 @@ $(ECO_LAYOUT)/switched_cells.txt: $(ECO_DB) scripts/switched_cells.tcl
 	    || { tail -5 $(ECO_LAYOUT)/switched_cells.log; exit 1; }
 eco-e2: $(ECO_LAYOUT)/switched_cells.txt
 eco-e2-fault: $(SWITCHED_CELLS) $(FINAL_DB)
+
+# Hand-off views of the changed layout, built and read back as release 1.2's
+.PHONY: eco-views
+eco-views: $(ECO_LAYOUT)/$(TOP).odb $(ECO_LAYOUT)/$(TOP).gds
+	$(MAKE) views FINAL=$(ECO_LAYOUT)/$(TOP) VIEWS=$(ECO)/views VIEW_FAULTS=$(ECO)/views_faults

@@ -21,7 +21,9 @@ runs that settle each row. Row 35 comes from reading R25b, the first layout
 of the packed bypass and response arrays, against the design plan. Rows 36
 to 41 come from reading release 1.1's records (R29) for the second release's
 margin and routability work, and the last column names the run that settles
-each.
+each. Rows 42 to 45 come from reading the specification of register revision
+2 and the plan of its metal-only change (release 1.3) against release 1.2's
+RTL, testbench and continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -509,5 +511,55 @@ each.
        cells, with their own check and a compare of two GDS files on the
        layers that a metal-only fix must leave alone.
      - R31a onward; R31.
+   * - 42
+     - The flag was to clear when a read is answered, but the read takes its
+       value at decode and the response may leave much later. A ``POWER``
+       read decoded while the rail is off waits behind a long bypassed
+       segment, and the rail comes back before the response leaves. Cleared
+       at the answer, that restore is lost: the response reads state 2 with
+       bit 2 clear.
+     - high
+     - The read takes the flag and clears it in its decode cycle, and a
+       restore in that cycle wins, so the flag stays set for the next read.
+       The interface specification gives the decode cycle's distance from
+       the ingress transfer.
+     - Port monitor of restores and reports in every test; tests
+       ``late_answer`` and ``same_cycle`` (one-cycle sweep of the read across
+       the restore); mutant of the clear at the answer caught.
+   * - 43
+     - The reference model that every test shares expects ``ID``
+       0x52414201 and ``POWER`` 0 after a wake, so on the patched RTL the
+       first poll after each wake returns 0x4 and every sleep test fails,
+       and the reset test expects the old ``ID``.
+     - medium
+     - The patched testbench changes the model first. It predicts bit 2 from
+       the restores and the reports already seen, and leaves it free only
+       for a read whose entry and decode fall on either side of a restore.
+     - Whole patched testbench on the patched RTL, and in sign-off on the
+       change's netlist.
+   * - 44
+     - One survivor of the locked testbench cannot fail any RTL test: the
+       ``scan_mode`` term of the scan-out isolation gates the switched
+       chains' RTL scan-out, which is tied to 0 because the chains are
+       stitched in layout.
+     - medium
+     - Recorded as equivalent at RTL, and covered by the scan shift
+       simulation on the change's netlist, which fails on the 16 switched
+       chains of a copy with that term tied low. The other two survivors
+       get testbench tests.
+     - ``make eco-scan-isolation``; tests ``head_positions`` and
+       ``end_restart`` with their mutants caught.
+   * - 45
+     - A continuous integration that never builds the change lets a spare
+       left on its tie, an open touched net or an RTL patch that disagrees
+       with the wiring land, to show only in ``make signoff``.
+     - medium
+     - CI applies the change after the flow's final stage, checks the spares
+       against the change list, runs the route gate on the changed database
+       against the open items, and proves the changed netlist equal to the
+       patched RTL.
+     - CI targets ``ci-eco-layout``, ``ci-eco-route`` and ``ci-eco-equiv``;
+       ``make eco-equiv-fault`` (release 1.2's netlist against the patched
+       RTL does not pass).
 
 No requirement was relaxed to close a finding.
