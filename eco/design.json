@@ -74,7 +74,7 @@
       "+test=limits",
       "+test=directed",
       "+test=stream",
-      "+test=id,restored,late_answer,malformed_power,off_reads,same_cycle"
+      "+test=id,restored,late_answer,malformed_power,off_reads,same_cycle,head_positions,end_restart"
     ]
   },
   "spec": "doc/interface.rst",

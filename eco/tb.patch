@@ -24,7 +24,7 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
      if (polls >= limit)
        model.fail("POWER never read 0");
      model.rail = RAIL_ON;
-@@ -758,14 +765,173 @@
+@@ -758,14 +765,175 @@
    // unless a request holds it off
    task automatic after_core_reset();
      wait_responses();
@@ -192,6 +192,8 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
 +      "malformed_power": test_malformed_power();
 +      "off_reads": test_off_reads();
 +      "same_cycle": test_same_cycle();
++      "head_positions": test_head_positions();
++      "end_restart": test_end_restart();
 +      default: model.fail($sformatf("unknown test %s", name));
 +    endcase
 +  endtask
@@ -199,7 +201,7 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
    // Watchdog
    initial begin
      longint limit;
-@@ -821,6 +987,11 @@
+@@ -821,6 +989,11 @@
      overrun_percent = 0;
      ingress_beats = 0;
      last_transfer_cycle = 0;
@@ -211,7 +213,7 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
      for (int c = 0; c < CONTEXT_COUNT; c++)
        generator_reset(c);
  
-@@ -842,20 +1013,26 @@
+@@ -842,20 +1015,26 @@
      prev_ack = pm_sleep_ack;
      wait_power_on();
  
@@ -252,7 +254,7 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
  
      settle();
      read_counters();
-@@ -864,6 +1041,8 @@
+@@ -864,6 +1043,8 @@
      $display("bench: %0d ingress beats, %0d reassembled bytes, %0d bypassed beats, %0d responses, %0d cycles, longest wait for a turn %0d drain beats",
               ingress_beats, model.reassembled_bytes, model.bypassed_beats, model.response_beats, cycle, model.longest_wait);
      $display("bench: %0d drain port turns taken while another source waited", model.contested_turns);
@@ -264,12 +266,12 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
 diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 --- a/tb/granadilla_rab_tests.svh
 +++ b/tb/granadilla_rab_tests.svh
-@@ -1021,3 +1021,296 @@
+@@ -1021,3 +1021,376 @@
    task automatic test_reset_both();
      reset_test(2);
    endtask
 +
-+  // Revision 2 registers: ID and the RESTORED bit of POWER
++  // Revision 2 registers, ID and the RESTORED bit of POWER
 +
 +  // POWER read on its own, answered before the task returns
 +  task automatic read_power(output int unsigned value);
@@ -324,7 +326,7 @@ diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 +    int reports;
 +    drain_mode = 1;
 +
-+    // First power-up after rst_core_n: only the first read that finds the rail on reports it
++    // First power-up after rst_core_n, reported by the first read that finds the rail on
 +    model.power_log.delete();
 +    apply_reset(0);
 +    after_core_reset();
@@ -560,6 +562,86 @@ diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 +      model.fail("same-cycle sweep never hit the restore cycle");
 +    ingress_gap_percent = 10;
 +    drain_mode = 1;
++  endtask
++
++  // Single in-order bytes at every position of a valid row, and on into the
++  // next, each on its own. A byte at the head of a drained context makes the head mask's first
++  // zero its next position, so every branch of that find-first-zero decides
++  // one head, and the byte must leave within the uncontended bound.
++  task automatic test_head_positions();
++    int c;
++    rab_stream s;
++    drain_mode = 0;
++    ingress_gap_percent = 0;
++    c = CONTEXT_COUNT / 2;
++    start_context(c, WINDOW_LOG2, 0, $urandom & ~32'd63, 0);
++    wait_responses();
++    settle();
++    s = model.current[c];
++    for (int i = 0; i < 66; i++) begin
++      rab_packet p;
++      p = stream_packet(c, s.certain, 1);
++      p.track = 1;
++      p.track_context = c;
++      p.track_seq = s.start + s.certain;
++      p.allowance = 0;
++      send(p);
++      settle();
++      if (latency_probes.size() != 0)
++        model.fail($sformatf("byte at row position %0d never drained", i % 64));
++      latency_probes.delete();
++    end
++    expect_drained(c, 66);
++    ingress_gap_percent = 10;
++  endtask
++
++  // A context restarted right behind a segment that raised its end: the end
++  // update is still in its two-cycle stage when the start packet arrives, and
++  // the restarted context must read its new start as head, drain pointer and
++  // end, and count nothing of the old bytes at the next power-down
++  task automatic test_end_restart();
++    int c;
++    int other;
++    drain_mode = 0;
++    ingress_gap_percent = 0;
++    c = CONTEXT_COUNT / 4;
++    other = c + 1;
++    start_context(other, WINDOW_LOG2, 0, $urandom, 0);
++    wait_responses();
++    for (int gap = 0; gap <= 8; gap++) begin
++      rab_packet segment;
++      rab_packet restart;
++      rab_stream s;
++      start_context(c, WINDOW_LOG2, 0, $urandom, 0);
++      wait_responses();
++      settle();
++      segment = stream_packet(c, 64 + 8 * gap, 40);
++      restart = config_packet(OP_START, c, $urandom, 0, 8 + gap % 4, gap % 4);
++      restart.idle_cycles = '{gap};
++      send(segment);
++      send(restart);
++      send(stream_packet(other, model.current[other].certain + 32, 24));
++      wait_responses();
++      settle();
++      read_register('h1000 + 16 * c + 4);
++      read_register('h1000 + 16 * c + 8);
++      read_register('h1000 + 16 * c + 12);
++      wait_responses();
++      if (model.current[c] == null || model.last_read['h1000 + 16 * c + 12] != model.current[c].start)
++        model.fail($sformatf("restart %0d cycles behind an end update: END %08h", gap, model.last_read['h1000 + 16 * c + 12]));
++      generator_reset(c);
++      s = model.current[c];
++      send(stream_packet(c, 0, 20));
++      send(stream_packet(c, 40, 20));
++      settle();
++    end
++
++    // The quiesce walk reads every end
++    sleep();
++    model.power_expected = 2;
++    read_counters();
++    wake();
++    ingress_gap_percent = 10;
 +  endtask
 diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
 --- a/tb/rab_tb_pkg.sv
