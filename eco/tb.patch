@@ -266,7 +266,7 @@ diff -ruN a/tb/granadilla_rab_tb.sv b/tb/granadilla_rab_tb.sv
 diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 --- a/tb/granadilla_rab_tests.svh
 +++ b/tb/granadilla_rab_tests.svh
-@@ -1021,3 +1021,376 @@
+@@ -1021,3 +1021,377 @@
    task automatic test_reset_both();
      reset_test(2);
    endtask
@@ -565,9 +565,10 @@ diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 +  endtask
 +
 +  // Single in-order bytes at every position of a valid row, and on into the
-+  // next, each on its own. A byte at the head of a drained context makes the head mask's first
-+  // zero its next position, so every branch of that find-first-zero decides
-+  // one head, and the byte must leave within the uncontended bound.
++  // next, each on its own. A byte at the head of a drained context makes the
++  // head mask's first zero its next position, so every branch of that
++  // find-first-zero decides one head, and the byte must leave within the
++  // uncontended bound.
 +  task automatic test_head_positions();
 +    int c;
 +    rab_stream s;
@@ -595,10 +596,10 @@ diff -ruN a/tb/granadilla_rab_tests.svh b/tb/granadilla_rab_tests.svh
 +    ingress_gap_percent = 10;
 +  endtask
 +
-+  // A context restarted right behind a segment that raised its end: the end
++  // A context restarted right behind a segment that raised its end. The end
 +  // update is still in its two-cycle stage when the start packet arrives, and
 +  // the restarted context must read its new start as head, drain pointer and
-+  // end, and count nothing of the old bytes at the next power-down
++  // end, and count nothing of the old bytes at the next power-down.
 +  task automatic test_end_restart();
 +    int c;
 +    int other;
@@ -656,7 +657,7 @@ diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
 +  localparam int POWER_OFF = 2;
 +  localparam int POWER_COMING_UP = 3;
 +
-+  // Cycles that a level takes at most through the handshake's synchronizers:
++  // Cycles that a level takes at most through the handshake's synchronizers,
 +  // three clk_pm edges and a few clk_core flops. A request edge reaches the
 +  // power controller, and a restore reaches pm_sleep_ack, within this time.
 +  localparam int HANDSHAKE_LAG = 48;
@@ -665,7 +666,7 @@ diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
 +  // the clk_pm synchronizers have refilled
 +  localparam int PM_REFILL = 100;
 +
-+  // Cycles of a power-up: the switched reset held for 16, then the clamps
++  // Cycles of a power-up, the switched reset held for 16 and then the clamps
 +  localparam int POWER_UP_CYCLES = 18;
 +
    typedef struct packed {
@@ -675,7 +676,7 @@ diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
      bit accepted_read_valid;
      int unsigned last_read[int];
  
-+    // RESTORED of POWER: the previous POWER read, and the request, clk_pm
++    // RESTORED of POWER, from the previous POWER read and the request, clk_pm
 +    // reset and acknowledge edges around it
 +    int power_state_before;
 +    longint power_entry_before;
@@ -756,8 +757,8 @@ diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
 +      pm_reset_level.push_back(level);
 +    endfunction
 +
-+    // A wake ended: its restore came after the request's fall and within the
-+    // handshake's lag before this fall. A request edge after the restore may
++    // A wake ended, and its restore came after the request's fall and within
++    // the handshake's lag before this fall. A request edge after the restore may
 +    // come before the fall, so we take the last fall that lies a whole lag back.
 +    function void acknowledge_fell();
 +      longint low;
@@ -770,9 +771,9 @@ diff -ruN a/tb/rab_tb_pkg.sv b/tb/rab_tb_pkg.sv
 +    endfunction
 +
 +    // RESTORED of a POWER read entered in cycle entry, whose response shows
-+    // state: 1 when a restore surely lies between the previous POWER read's
-+    // decode and this one, 0 when none can, and -1 when the bench cannot
-+    // place one that may
++    // the given state. It is 1 when a restore surely lies between the previous
++    // POWER read's decode and this one, 0 when none can, and -1 when the bench
++    // cannot place one that may.
 +    function int restored_expected(int state, longint entry);
 +      longint window;
 +      bit rose;
