@@ -255,3 +255,4 @@ include signoff.mk
 include views.mk
 include eco.mk
 include eco_checks.mk
+include eco_bench.mk
