@@ -48,6 +48,7 @@ ci-eco-bench: eco-src
 
 ci-eco-mutants: eco-src
 	signoff run $(ECO_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-eco-mutants
+	$(MAKE) -j 4 eco-mutants
 
 ci-eco-layout: eco-layout eco-spare-cells
 

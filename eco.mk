@@ -113,7 +113,7 @@ eco-route: $(ECO_DB)
 	    CHECK_NAME=$(TOP)_eco CHECK_OUT=$(abspath $(ECO_CHECKS)/route) $(PNR) scripts/check_route.tcl
 
 eco-own-checks: eco-spare-cells eco-gds-compare eco-e3 eco-domains eco-route eco-equiv eco-equiv-fault eco-e2 eco-e2-fault \
-    eco-scan-isolation
+    eco-scan-isolation eco-mutants
 
 # Everything that the change's sign-off configuration reads
 .PHONY: eco-build
