@@ -545,10 +545,13 @@ RTL, testbench and continuous integration.
      - medium
      - Recorded as equivalent at RTL, and covered by the scan shift
        simulation on the change's netlist, which fails on the 16 switched
-       chains of a copy with that term tied low. The other two survivors
-       get testbench tests.
-     - ``make eco-scan-isolation``; tests ``head_positions`` and
-       ``end_restart`` with their mutants caught.
+       chains of a copy with that term tied low. Of the other two, the
+       scanner's mask select gets a testbench test, and the context table's
+       end update is equivalent, since the registers it reloads are read
+       only in the cycle after a load that happens anyway.
+     - ``make eco-scan-isolation``; test ``head_positions`` with three
+       mask select mutants caught; test ``end_restart`` (restarts behind an
+       end update), which the equivalent mutant passes.
    * - 45
      - A continuous integration that never builds the change lets a spare
        left on its tie, an open touched net or an RTL patch that disagrees

@@ -91,7 +91,7 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make place` | synthesis, floorplan, scan flop swap, power grid and placement |
 | `make final` | scan stitching, clock tree, global and detailed routing, the repair on the routed design, fill and extraction |
 | `make all` | the final layout, its GDS, pictures and the bump feed points for IR analysis |
-| `make signoff` | everything above from a clean build, then the sign-off command and the own checks; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | everything above from a clean build, then the sign-off command and the own checks, for release 1.2 and then for release 1.3's change on its database; `SIGNOFF_ARGS=--record` records the figures |
 | `make own-checks` | scan shift, four-state reset run, SLVT share, floorplan, E2, E3, domains, vias between supply layers, each of E2, E3, domains and vias on its bad inputs, route gate, equivalence, window flag copies, the spare cells and the base-layer GDS compare on their bad inputs, on the final layout |
 | `make views` | the hand-off views of the final layout (GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF, SDC of each mode, UPF). All but the GDS are read back: the abstract by the layout tool, the Liberty models and the netlist with SPEF by the timer, the power netlist against the UPF's domains, and the UPF onto the power netlist (domains, supplies, no switch, isolation) by the layout tool |
 | `make check-views-pg-fault`, `make check-views-upf-fault` | the power netlist and UPF read-backs on their bad inputs (a switched cell's power pin on `VDD`, a switched domain of the data banks alone); each must fail |
@@ -107,12 +107,19 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make bench-sizes` | the testbench at 64 and 80 contexts |
 | `make model` | the protocol models (needs the Debian package `rumur`) |
 | `make ci` | the continuous-integration checks |
+| `make eco-src` | copies of `rtl/`, `tb/` and `tests/` under `build/eco/src` with release 1.3's patches from `eco/` applied |
+| `make eco-synth`, `make eco-layout`, `make eco-gds` | synthesis of the patched RTL (the equivalence reference), the change list applied to release 1.2's final database with the touched nets routed again, and its GDS |
+| `make eco-own-checks` | on the changed layout: the spares against the change list, the base-layer compare with release 1.2's GDS and the list of changed masks, E3, domains, route gate, equivalence with the patched RTL and its fault on release 1.2's netlist, E2 with the new register reads and its fault on release 1.2's netlist, scan shift with the scan-out isolation fault, and the testbench's mutants of the patched RTL |
+| `make eco-views` | the hand-off views of the changed layout, read back as release 1.2's |
 
 The test command is `make ci`. `.ci/run` installs the packages it needs and
 calls it. It runs sign-off of the sources, testbench and coverage, the
 ordering check and its fault target, the mutants, the flow through routing
 (which stops before detailed routing on any global route overflow), early sign-off of the placement, the
-floorplan check, the route gate and the equivalence proof.
+floorplan check, the route gate and the equivalence proof. For release 1.3
+it runs the patched testbench with coverage and mutants, applies the change to
+the final database and checks its spares, runs the route gate on it and proves
+its netlist equal to the patched RTL.
 
 The project needs these tools on the machine: the sign-off command
 `signoff`, the team's synthesis, layout, simulation and equivalence tools
@@ -129,12 +136,13 @@ KLayout. The ASAP7 kit is read where it is installed (`$FLOW_HOME`,
 | `upf/` | power intent |
 | `tb/` | the self-checking testbench and its reference model |
 | `tests/` | the project's own checks: power cycle on a netlist (E2), reset, scan shift, and generators of deliberate bad inputs |
+| `eco/` | release 1.3's change: patches of the RTL, testbench and own tests, the change list and its stage script, the spare flop's register name, the mutants of the patched RTL, and the design description of the patched copies |
 | `model/` | protocol models |
 | `constraints/` | the SDC for the functional, rail-off and shift modes |
 | `flow/` | one script per layout stage, and its settings |
 | `tools/` | everything specific to the team's tools, with their hooks |
 | `scripts/` | checks of the floorplan, the routed design, isolation (E3), threshold flavours, domains and vias between supply layers, and the bump feed points |
-| `signoff/` | sign-off configuration, locked limits, bump feed points and open items |
+| `signoff/` | sign-off configurations of release 1.2 and of release 1.3's change, locked limits, bump feed points and open items |
 | `doc/` | specification: design plan, interface, review table, protocol models, integration notes |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
 
