@@ -130,3 +130,9 @@ eco-e2-fault: $(SWITCHED_CELLS) $(FINAL_DB)
 .PHONY: eco-views
 eco-views: $(ECO_LAYOUT)/$(TOP).odb $(ECO_LAYOUT)/$(TOP).gds
 	$(MAKE) views FINAL=$(ECO_LAYOUT)/$(TOP) VIEWS=$(ECO)/views VIEW_FAULTS=$(ECO)/views_faults
+
+# Picture of the change: wires added and taken out on M2 to M7, over M1, around the configuration unit
+$(ECO_LAYOUT)/change.png: $(ECO_LAYOUT)/$(TOP).gds $(FLOW)/final/$(TOP).gds scripts/change_picture.py
+	$(PYTHON_EXE) scripts/change_picture.py $(FLOW)/final/$(TOP).gds $(ECO_LAYOUT)/$(TOP).gds $@
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/change.png
