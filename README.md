@@ -268,12 +268,46 @@ byte for byte. The release bars were run with `signoff run --release` on the
 R31 build at commit 3f86e80 with R31's recorded figures, and ended in SIGNOFF
 PASS with 29 checks passed, the recorded figures among them (86 minutes).
 
+### 1.3
+
+Release 1.3 is register revision 2 of the Granadilla-RAB interface
+specification (section Registers): `ID` reads `0x52414202`, whose low byte is
+the layout revision, and `POWER` bit 2 (`RESTORED`) tells software that the
+switched rail was cycled, so every context must be started again. It is a
+metal-only change on release 1.2's base layers, built as the design plan
+describes (section Metal-only change): release 1.2's RTL, testbench and
+scripts stay as they are, `eco/` holds the patches of copies of the RTL,
+testbench and own tests, the change list and its stage script, and the
+change has its own sign-off configuration, `signoff/granadilla_rab_eco.toml`,
+with the locked limits, a frozen table against release 1.2's final layout and
+its own goals. Record R32 gives the change list and the checks on it.
+
+The change uses 7 of the 910 spares, all in always-on island 4 beside the
+configuration unit's read data registers: both `NAND2x1`, both `INVx1`, the
+`AO22x1`, the `OAI21x1` and the flop, with the island's tie high. It moves 25
+pins, adds 7 nets and routes 18 nets again; M2 to M7 and V1 to V6 change,
+and M1, V0, V7, M8, M9 and every base layer stay as they were. The other 903
+spares (767 switched, 136 always-on) stay tied with open outputs. The flag's
+flop is off the scan chains, as every spare is, so it is the one register
+that shift cannot test.
+
+The patched testbench predicts bit 2 in its reference model and adds eight
+tests (`id`, `restored`, `late_answer`, `malformed_power`, `off_reads`,
+`same_cycle`, `head_positions`, `end_restart`) and a port monitor over every
+test that each restore is reported once before the next `rst_core_n`. The
+one-cycle sweep of `same_cycle` hits the restore's own cycle at 1 of its 9
+points. `make eco-mutants` sees the new tests fail on nine mutants of the
+patched RTL (the set dropped, the clear not gated by status, the clear at the
+answer, the read winning over the restore, the old `ID`, three scanner mask
+selects and a start that keeps `END`).
+
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 9b47d51 | R13, SIGNOFF PASS |
 | 1.0.1 | 557110f, figures in 8518e3d | R15, SIGNOFF PASS |
 | 1.1 | 7ebd3c2, figures and documents on main after it | R29, SIGNOFF PASS, 28 checks |
 | 1.2 | 3f86e80, figures and documents on main after it | R31, SIGNOFF PASS, 28 checks |
+| 1.3 | RELEASE13_COMMIT | R33, SIGNOFF PASS for both configurations |
 
 ## Open items
 
@@ -292,12 +326,27 @@ checks that stand open:
 - 778 of the 1,502 hold buffers sit on ingress bus inputs, whose registers
   are clocked about 27 ps after the port's reference register;
 - the spare flops are off the scan chains and clocked by their domain's tree,
-  and no metal-only fix has yet been made with the spares or checked with the
-  base-layer compare on a real pair of layouts;
-- three mutants that R25's draw found survive the locked testbench in the
-  RTL of 1.1 (context table end update, scanner mask clear select, scan-out
-  isolation); R31's draw set two of them aside, as `signoff/pending` lists them. They are
-  listed to be tested once the testbench may change;
+  so release 1.3's `RESTORED` flop is the one register that shift cannot
+  test;
+- three mutants that R25's draw found survive the locked testbench, which
+  release 1.2's configuration keeps (`signoff/pending`). Release 1.3's
+  testbench catches the scanner's mask select (`head_positions`, three of the
+  63 select nodes in `make eco-mutants`; a one-off run caught all 33 that the
+  locked testbench misses). The context table's end update mutant is argued
+  equivalent (the registers it reloads are read only after a load that
+  happens anyway) and was not proved so, and the scan-out isolation term is
+  equivalent at RTL and caught by the scan shift simulation of release 1.3's
+  netlist;
+- the equivalence checker proves release 1.3's netlist only with the flag's
+  spare flop renamed, in its own copy, to the patched RTL's register name
+  (`eco/registers.txt`); with the spare name it ended without an answer;
+- the patched testbench's model bounds the handshake lag (48 cycles), the
+  request refill after `rst_pm_n` (100 cycles) and the power-up (18 cycles)
+  by its own figures, which the interface specification does not give, and
+  the sweep's hit of the restore cycle is inferred from its neighbouring
+  points under fixed clock phases;
+- CI leaves out release 1.3's E2, the scan-out isolation fault and the
+  equivalence fault on release 1.2's netlist, which `make signoff` runs;
 - the utilization at the floorplan is 59.6% against the 63% at which the
   outline was sized, since the gated netlist is smaller;
 - a clock net split on the global routes changes its branches' latency by
