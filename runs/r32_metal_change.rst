@@ -117,3 +117,82 @@ V0 among them, and listed the changed masks:
 
 M2 to M7 and V1 to V6 change, in a box of about 22 by 80 um around the
 configuration unit; V7, M8 and M9 do not.
+
+R33: both releases from a clean checkout
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of ddd25b1. It
+rebuilt release 1.2's layout, whose final DEF and netlist equal R31's byte for
+byte, signed it off, applied the change and signed that off under the change's
+configuration. During the change's sign-off the checkout was fast-forwarded to
+71dcc71, which changed documents, a picture script and a make target for the
+picture only; no input of a check changed. The change's layout equals R32c's
+byte for byte.
+
+::
+
+    SIGNOFF PASS granadilla_rab: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS granadilla_rab_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 269 s
+    PASS  gatesim      24 of 24 items passed, 2760 s
+    PASS  goals        13 of 13 items passed, 0 s
+
+Every own check of both passed: release 1.2's as in R31, and on the change's
+layout the spare check (7 used as the list gives, 903 tied with open outputs),
+the base-layer compare (19 base layers equal), E3, domains, the route gate (39
+of 39), the equivalence proof (16 s) and its fault on release 1.2's netlist
+(exit 2 after 144 s), E2 and its fault on release 1.2's netlist (which fails
+on the ``ID`` read and the two first ``POWER`` reads alone), the scan shift on
+20 chains and its fault with the isolation term tied low (16 switched chains
+fail), and the 14 runs of the patched RTL's 9 mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, SS unless stated)
+     - Release 1.3 target
+     - R33, release 1.3
+     - R33, release 1.2 (= R31)
+   * - Cells added, removed, moved, resized
+     - 0 each
+     - 0, 0, 0, 0 (39 nets rerouted)
+     - n/a
+   * - Setup, functional and rail-off
+     - at least +20 ps
+     - +23.3 ps (TT +120.1, FF +160.3)
+     - +23.3 ps (TT +121.8, FF +160.4)
+   * - Hold, every mode and corner
+     - at least 0 ps
+     - +3.2 ps at FF (TT +8.3, SS +22.2)
+     - +3.2 ps at FF (TT +10.0, SS +21.2)
+   * - Shift setup
+     - met
+     - +4,345.9 ps
+     - +4,354.8 ps
+   * - Clock slew
+     - at most 55 ps
+     - 30.7 ps (sign-off), 49.2 ps at every clock pin (route gate)
+     - 30.7 ps, 49.2 ps
+   * - Power at the workload
+     - at most 230.0 mW
+     - 229.93 mW (+0.0005 mW)
+     - 229.93 mW
+   * - Worst static IR drop
+     - 2.4%
+     - 2.22%
+     - 2.22%
+   * - Synthesized cells, registers
+     - n/a
+     - 70,231, 19,433 (patched RTL)
+     - 70,550, 19,432
+   * - Wire length, vias
+     - n/a
+     - 1,397,597 um, 1,204,956
+     - 1,397,488 um, 1,204,794
+
+Setup at TT moved from +121.8 to +120.1 ps and hold at TT from +10.0 to
++8.3 ps. The rerouted reset net ``net51399`` and the global read decode
+``net51759`` carry one more load each; which path moved at TT was not
+traced. Not run in R33: the release bars, the hand-off views of the change
+(``make eco-views`` ran on R32c's identical layout and read every view back,
+with the timing models within 0.5 ps of the netlist at SS).

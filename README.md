@@ -14,11 +14,13 @@ handshake and a bypass running while reassembly is off.
 
 ![Floorplan with the spare islands](runs/spares.png)
 
-**Status: release 1.2 signed off.** The whole sign-off of run R31
-(commit 3f86e80, a clean checkout, `make signoff`) ended in SIGNOFF PASS with
-28 checks passed, and every own check passed on the same layout. Release 1.2
-is the layout of R31; release 1.1 (R29) stays buildable from its commit.
-See [Open items](#open-items) for what stays open.
+**Status: release 1.3 signed off.** Run R33 (a clean checkout of ddd25b1,
+`make signoff`) rebuilt release 1.2's layout, equal to R31's byte for byte,
+and signed it off (SIGNOFF PASS, 28 checks passed), then applied release
+1.3's metal-only change to that database and signed it off under its own
+configuration (SIGNOFF PASS, 29 checks passed, the frozen check among them).
+Every own check of both passed. See [Open items](#open-items) for what stays
+open.
 
 **RTL freeze.** The RTL and power intent were frozen at commit c0fdff2.
 Release 1.1 changed the RTL after the freeze for reasons from the records:
@@ -28,7 +30,11 @@ R18, changed in R21 and R24f), and two register arrays were written as
 packed arrays so that the sign-off command's RTL reader maps them (R25,
 changed in R26). Release 1.2 clocks the drain port register through twelve
 clock gates, because R29's worst path ran from `drain_tready` to the holds of
-that register; the gated port is proved equal to its former form.
+that register; the gated port is proved equal to its former form. Release 1.2's RTL and testbench are now
+frozen as they stand in `rtl/` and `tb/`. Release 1.3 changes the RTL only as
+a patch in `eco/` that make applies to a copy: `ID` reads `0x52414202` and
+`POWER` gains the `RESTORED` bit, made in metal and vias with the spare
+cells.
 
 ## Targets and results
 
@@ -60,6 +66,19 @@ sign-off run of commit 3f86e80 (release 1.2), R29 that of commit 7ebd3c2
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control | R31 |
 | Coverage | 90% of lines and branches | met, 100% and 100% with listed exclusions | R31 |
 | Placed cells | at most 160,000; release 1.2 at most 95,839, spares included | met, 87,478 without taps and fill, 910 spares among them (1.1: 95,839), 70,550 synthesized | R31 |
+
+Release 1.3's targets, in the change's own configuration, against R31
+(release 1.3 and release 1.2 from R33, a clean build of both):
+
+| Figure | Release 1.3 | R33, release 1.3 | R31 (R33, release 1.2) |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0 each, 39 nets rerouted | - |
+| Base layers, pins, outline | unchanged | frozen check 7 of 7; 19 base layers of the GDS equal, M1 and V0 among them | - |
+| Setup at SS, functional and rail-off | at least +20 ps | +23.3 ps (+21.3 ps through the change's pins in the flow's timing) | +23.3 ps |
+| Hold, every mode and corner | at least 0 ps | +3.2 ps (FF), +8.3 ps (TT), +22.2 ps (SS) | +3.2, +10.0, +21.2 ps |
+| Clock slew at SS | at most 55 ps | 49.2 ps (route gate), 30.7 ps (sign-off) | 49.2 ps |
+| Power at the workload at SS | at most 230.0 mW | 229.93 mW | 229.93 mW |
+| SLVT, IR, die area, E1 to E3, shift, latency, throughput, crossings, DRC, LVS | as the locked limits and 1.2 | met, as 1.2 (IR 2.22% worst, crossings 11 of 11, DRC 3 of 3, LVS 7 of 7) | met |
 
 Release 1.2's own targets, against R29:
 
@@ -301,13 +320,22 @@ patched RTL (the set dropped, the clear not gated by status, the clear at the
 answer, the read winning over the restore, the old `ID`, three scanner mask
 selects and a start that keeps `END`).
 
+Both releases were built from a clean checkout of commit ddd25b1 and judged
+in R33: SIGNOFF PASS for release 1.2 (28 checks) and for the change (29
+checks), and every own check of both passed (record R33). The figures of both
+are recorded in `runs/signoff.csv`. `make eco-views` on the change's layout
+(R32c, equal to R33's byte for byte) wrote every view and read each back, the
+power netlist and the UPF included, with the timing models within 0.5 ps of
+the netlist at the ports. A clean clone of commit ddd25b1 ran `.ci/run` with an
+empty home folder and passed in 24 minutes, while R33 ran beside it.
+
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 9b47d51 | R13, SIGNOFF PASS |
 | 1.0.1 | 557110f, figures in 8518e3d | R15, SIGNOFF PASS |
 | 1.1 | 7ebd3c2, figures and documents on main after it | R29, SIGNOFF PASS, 28 checks |
 | 1.2 | 3f86e80, figures and documents on main after it | R31, SIGNOFF PASS, 28 checks |
-| 1.3 | RELEASE13_COMMIT | R33, SIGNOFF PASS for both configurations |
+| 1.3 | ddd25b1, figures and documents on main after it | R33, SIGNOFF PASS for release 1.2 (28 checks) and release 1.3 (29 checks) |
 
 ## Open items
 
