@@ -198,6 +198,15 @@ gate in `PD_AO`, and each enable gate in the domain of the tree it sits in.
 tree out of `PD_SW` in a copy of the database, and the check must then name
 that gate.
 
+Release 1.3's own checks run on the changed layout (`make eco-own-checks`).
+The spare check reads the change list, holds each used spare's pins to it and
+every other spare to its ties, and fails on the unchanged layout. The
+equivalence proof, E2 and the scan shift each have a fault target that must
+fail: release 1.2's netlist against the patched RTL, E2 on release 1.2's
+netlist (which fails on the `ID` read and the first `POWER` reads alone), and
+the scan shift on a copy of the netlist whose scan-out isolation has its
+`scan_mode` term tied low.
+
 ## Release
 
 ### 1.0
