@@ -335,8 +335,8 @@ checks), and every own check of both passed (record R33). The figures of both
 are recorded in `runs/signoff.csv`. `make eco-views` on the change's layout
 (R32c, equal to R33's byte for byte) wrote every view and read each back, the
 power netlist and the UPF included, with the timing models within 0.5 ps of
-the netlist at the ports. A clean clone of commit ddd25b1 ran `.ci/run` with an
-empty home folder and passed in 24 minutes, while R33 ran beside it.
+the netlist at the ports. Clean clones of commits ddd25b1 and c5e071f ran `.ci/run` with an empty
+home folder and passed in 24 minutes each, beside R33 and the release bars.
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
