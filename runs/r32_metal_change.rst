@@ -193,6 +193,14 @@ fail), and the 14 runs of the patched RTL's 9 mutants.
 Setup at TT moved from +121.8 to +120.1 ps and hold at TT from +10.0 to
 +8.3 ps. The rerouted reset net ``net51399`` and the global read decode
 ``net51759`` carry one more load each; which path moved at TT was not
-traced. Not run in R33: the release bars, the hand-off views of the change
-(``make eco-views`` ran on R32c's identical layout and read every view back,
-with the timing models within 0.5 ps of the netlist at SS).
+traced. The hand-off views were not built on R33: ``make eco-views`` ran on
+R32c's identical layout and read every view back, with the timing models
+within 0.5 ps of the netlist at SS.
+
+The release bars ran on the R33 build with R33's recorded figures (the record
+of commit 098fb1f), beside a CI rehearsal, in 95 minutes:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS granadilla_rab_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

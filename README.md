@@ -336,7 +336,10 @@ are recorded in `runs/signoff.csv`. `make eco-views` on the change's layout
 (R32c, equal to R33's byte for byte) wrote every view and read each back, the
 power netlist and the UPF included, with the timing models within 0.5 ps of
 the netlist at the ports. Clean clones of commits ddd25b1 and c5e071f ran `.ci/run` with an empty
-home folder and passed in 24 minutes each, beside R33 and the release bars.
+home folder and passed in 24 minutes each, beside R33 and the release bars. The release bars
+were run with `signoff run signoff/granadilla_rab_eco.toml --release` on the
+R33 build with R33's recorded figures (commit 098fb1f), and ended in SIGNOFF
+PASS with 30 checks passed, the recorded figures among them (95 minutes).
 
 | Release | Commit | Layout and sign-off |
 |---|---|---|
