@@ -73,7 +73,8 @@
       "+test=config",
       "+test=limits",
       "+test=directed",
-      "+test=stream"
+      "+test=stream",
+      "+test=id,restored,late_answer,malformed_power,off_reads,same_cycle,head_positions,end_restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -383,7 +383,8 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
    * - ``0x0000``
      - ``ID``
      - R
-     - ``0x52414202``. ``[7:0]`` is the layout revision (1 in release 1.2)
+     - ``0x52414202``. ``[31:8]`` read ``RAB``; ``[7:0]`` is the register
+       revision: 1 in release 1.2, 2 from release 1.3 on
    * - ``0x0004``
      - ``PARAMS``
      - R
@@ -431,10 +432,12 @@ Counters are 32 bits, wrap, survive sleep and are cleared only by
      - configuration packets received, malformed ones included. A read
        of this counter counts its own packet
 
-This is revision 2 of the registers, made as a metal-only change on the
-base layers of revision 1. Revision 1 (release 1.2) reads ``ID`` as
-``0x52414201`` and has no ``RESTORED`` bit, so ``POWER`` ``[31:2]`` read 0
-there.
+This is revision 2 of the registers. Release 1.2 reads revision 1:
+``ID`` is ``0x52414201`` and there is no ``RESTORED`` bit, so ``POWER``
+``[31:2]`` read 0. Release 1.3 added revision 2 as a metal-only change on
+the base layers of release 1.2, and every later release reads revision 2
+(``ID`` ``0x52414202``), the 1.5 GHz speed grade of release 1.4 among them,
+since a speed grade changes no register.
 
 ``RESTORED`` tells software that the switched rail has been cycled, so every
 context must be started again. It is set in the cycle in which the power
