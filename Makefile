@@ -254,5 +254,4 @@ include ci.mk
 include signoff.mk
 include views.mk
 include eco.mk
-include eco_checks.mk
-include eco_bench.mk
+include mutants.mk

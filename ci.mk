@@ -4,11 +4,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-eco-bench ci-eco-mutants \
-    ci-eco-layout ci-eco-route ci-eco-equiv
+.PHONY: ci ci-bench ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv \
+    ci-scan-isolation
 
-ci: ci-bench ci-ordering ci-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-eco-bench ci-eco-mutants \
-    ci-eco-layout ci-eco-route ci-eco-equiv
+ci: ci-bench ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-scan-isolation
 
 # Sources, testbench and coverage against the locked limits
 ci-bench:
@@ -19,6 +18,10 @@ ci-ordering: check-ordering check-ordering-fault
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-mutants
+
+# Named mutants of the register and head logic, each caught by its named test
+ci-named-mutants:
+	$(MAKE) -j 4 named-mutants
 
 # Layout at full size through detailed routing and the repair on the routes
 ci-flow: final
@@ -36,22 +39,9 @@ ci-route: check-route
 # The final netlist proved equal to the RTL
 ci-equiv: equiv
 
+# Scan shift on the final netlist, failing as it must with the scan-out isolation's scan_mode term tied low
+ci-scan-isolation: check-scan-isolation
+
 # Testbench at 64 and 80 contexts, outside the sign-off command's mutant runs
 bench-sizes:
 	scripts/bench_sizes.sh
-
-# Release 1.3: the patched testbench on the patched RTL, its mutants, the change applied to the final
-# database, the route gate on it against the change's open items, and its netlist proved equal to the
-# patched RTL
-ci-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ci-eco-bench
-
-ci-eco-mutants: eco-src
-	signoff run $(ECO_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-eco-mutants
-	$(MAKE) -j 4 eco-mutants
-
-ci-eco-layout: eco-layout eco-spare-cells
-
-ci-eco-route: eco-route
-
-ci-eco-equiv: eco-equiv

@@ -11,22 +11,15 @@ FINAL_NETLIST := $(FLOW)/final/$(TOP).v
 .PHONY: signoff signoff-command own-checks check-final-scan check-reset-x check-vt check-final-floorplan \
     check-e2 check-e3 check-final-domains check-e2-fault check-e2-cells-fault check-e3-fault check-domains-fault \
     check-domains-gate-fault check-supply-vias check-supply-vias-fault spare-cells check-spare-cells-fault \
-    gds-base-compare check-gds-base-fault
+    gds-base-compare check-gds-base-fault check-scan-isolation
 
-# Release 1.2 is signed off first, then the metal-only change of release 1.3 is applied to its database and
-# signed off under its own configuration. Each verdict and each set of own checks is reported, and any
-# failure fails the target.
-ECO_SIGNOFF_OUT := build/signoff/eco
+# The sign-off command, then the own checks on the final layout; either failing fails the target
 signoff: all
 	@mkdir -p $(OWN) $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -60 $(SIGNOFF_OUT).log; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-build || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(ECO_SIGNOFF_OUT).log 2>&1 || status=1; \
-	tail -60 $(ECO_SIGNOFF_OUT).log; \
-	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 signoff-command: all
@@ -34,7 +27,8 @@ signoff-command: all
 
 own-checks: check-final-scan check-reset-x check-vt check-final-floorplan check-e2 check-e3 check-e2-fault \
     check-e2-cells-fault check-e3-fault check-final-domains check-domains-fault check-domains-gate-fault check-route equiv \
-    check-supply-vias check-supply-vias-fault check-window-flags spare-cells check-spare-cells-fault check-gds-base-fault
+    check-supply-vias check-supply-vias-fault check-window-flags spare-cells check-spare-cells-fault check-gds-base-fault \
+    check-scan-isolation
 
 # Scan shift through every chain of the final netlist
 check-final-scan: $(FINAL_DB)
@@ -211,3 +205,23 @@ check-gds-base-fault: $(FINAL_GDS)
 	@grep "^DIFF" $(GDS_FAULT)/moved_cell.log && grep -m1 "^GDS BASE FAIL" $(GDS_FAULT)/moved_cell.log \
 	    || { echo "GDS BASE FAULT FAIL: the compare failed without naming a base layer"; exit 1; }
 	@echo "GDS BASE FAULT PASS: the final GDS equals itself and its copy without M5 wires, and not the copy with a cell moved"
+
+# Scan shift on the final netlist, and on a copy with the scan_mode term of the scan-out isolation tied low,
+# which must fail on the chains behind that isolation. The stitched database is marked old (-o) so that the
+# netlist given is shifted as it stands.
+SCAN_ISOLATION := $(OWN)/scan_isolation
+SCAN_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+isolation_scan_sim = $(MAKE) --no-print-directory scan-sim -o $(FLOW)/stitch/$(TOP).odb \
+    SCAN_NETLIST=$(1) SCAN_CHAINS=$(FLOW)/stitch/$(TOP).chains SCAN_RUN=$(2)
+check-scan-isolation: $(FINAL_DB)
+	rm -rf $(SCAN_ISOLATION)
+	@mkdir -p $(SCAN_ISOLATION)/fault_netlist
+	python3 tests/faults/make_scan_isolate_low.py $(FINAL_NETLIST) $(SCAN_ISOLATION)/fault_netlist/$(TOP).v \
+	    --models $(SCAN_CELL_MODELS) $(MACRO_MODELS)
+	$(call isolation_scan_sim,$(FINAL_NETLIST),$(SCAN_ISOLATION)/netlist)
+	@if $(call isolation_scan_sim,$(SCAN_ISOLATION)/fault_netlist/$(TOP).v,$(SCAN_ISOLATION)/fault) \
+	    > $(SCAN_ISOLATION)/fault.log 2>&1; then \
+	    echo "SCAN ISOLATE FAULT FAIL: the shift passed with the scan_mode term tied low"; exit 1; fi
+	@grep -e "^SCAN chain" -e "SCAN FAIL" $(SCAN_ISOLATION)/fault/sim.log || true
+	python3 tests/faults/scan_isolate_verdict.py $(FLOW)/stitch/$(TOP).chains $(SCAN_ISOLATION)/fault/sim.log

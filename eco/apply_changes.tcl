@@ -1,4 +1,5 @@
-# Release 1.3: the change list applied to release 1.2's final database, routed again in metal and vias only
+# Metal-only change: a change list (format in the README beside this script) applied to a released final
+# database, the touched nets routed again in metal and vias only
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow load.tcl]
