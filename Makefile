@@ -6,6 +6,10 @@ SDC := constraints/$(TOP).sdc
 
 include tools/tools.mk
 
+# clk_core period in func and rail_off, read by the constraints; part of every stage key
+CORE_PERIOD_PS ?= 714.0
+export CORE_PERIOD_PS
+
 # Sources
 RTL_PACKAGE := rtl/rab_pkg.sv
 RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -27,7 +31,7 @@ all: final gds final-picture final-cells-picture bumps
 # tool version, and its file is rewritten only when the hash differs, so dates alone never rerun a stage.
 define stage_key
 	@mkdir -p $(@D)
-	@{ echo "$(2)"; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
+	@{ echo "$(2) period $(CORE_PERIOD_PS)"; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 

@@ -17,6 +17,8 @@ if {$mode ni {func rail_off shift}} {
 # clk_core
 if {$mode eq "shift"} {
     set core_period 10000.0
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
 } else {
     set core_period 714.0
 }

@@ -10,7 +10,11 @@ link_design granadilla_rab
 
 # Clocks without a tree, so each required time still has to give up the
 # gate's lead over its flops
-create_clock -name clk_core -period 714 [get_ports clk_core]
+set core_period 714
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_pm -period 10000 [get_ports clk_pm]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_input_delay 0 -clock clk_core [delete_from_list [all_inputs] [get_ports {clk_core clk_pm}]]
