@@ -544,12 +544,14 @@ RTL, testbench and continuous integration.
        stitched in layout.
      - medium
      - Recorded as equivalent at RTL, and covered by the scan shift
-       simulation on the change's netlist, which fails on the 16 switched
-       chains of a copy with that term tied low. Of the other two, the
+       simulation on the final netlist, which fails on the 16 switched
+       chains of a copy with that term tied low (release 1.3 ran it on the
+       change's netlist). Of the other two, the
        scanner's mask select gets a testbench test, and the context table's
        end update is equivalent, since the registers it reloads are read
        only in the cycle after a load that happens anyway.
-     - ``make eco-scan-isolation``; test ``head_positions`` with three
+     - ``make check-scan-isolation`` (CI item ``ci-scan-isolation``);
+       test ``head_positions`` with three
        mask select mutants caught; test ``end_restart`` (restarts behind an
        end update), which the equivalent mutant passes.
    * - 45
@@ -557,12 +559,14 @@ RTL, testbench and continuous integration.
        left on its tie, an open touched net or an RTL patch that disagrees
        with the wiring land, to show only in ``make signoff``.
      - medium
-     - CI applies the change after the flow's final stage, checks the spares
-       against the change list, runs the route gate on the changed database
-       against the open items, and proves the changed netlist equal to the
-       patched RTL.
-     - CI targets ``ci-eco-layout``, ``ci-eco-route`` and ``ci-eco-equiv``;
-       ``make eco-equiv-fault`` (release 1.2's netlist against the patched
-       RTL does not pass).
+     - For release 1.3, CI applied the change after the flow's final stage,
+       checked the spares against the change list, ran the route gate on the
+       changed database and proved the changed netlist equal to the patched
+       RTL. From release 1.4 the change is in the RTL, and CI builds that RTL
+       through the final stage, runs the route gate and proves the final
+       netlist equal to it.
+     - Release 1.3: CI targets of commit ddd25b1 (``ci-eco-layout``,
+       ``ci-eco-route``, ``ci-eco-equiv``). Release 1.4: ``ci-flow``,
+       ``ci-route`` and ``ci-equiv``.
 
 No requirement was relaxed to close a finding.

@@ -968,67 +968,29 @@ site.
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 (register revision 2 of the Granadilla-RAB interface
-specification, section Registers) is built as a change in metal and vias on
-release 1.2's base layers. The RTL, testbench and layout scripts of release
-1.2 stay as they are, so that make rebuilds release 1.2's final database from
-them, and the change is made on that database:
+Release 1.3 brought register revision 2 of the Granadilla-RAB interface
+specification (section Registers): ``ID`` reads ``0x52414202`` and ``POWER``
+gains the ``RESTORED`` bit. It was made as a change in metal and vias on
+release 1.2's base layers, with seven always-on spares of island 4 beside
+the configuration unit's read data registers, and signed off from commit
+ddd25b1, which still holds its patches, change list and configuration.
 
-#. ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/tests.patch`` are applied
-   to copies of ``rtl/``, ``tb/`` and ``tests/`` under ``build/eco/src``
-   (``make eco-src``). The RTL patch writes the new flag as the spare flop
-   implements it, a register with an asynchronous reset on the synchronized
-   ``rst_core_n``, because the equivalence checks compare each register's
-   reset.
-#. Synthesis of the patched RTL gives the reference netlist of the
-   equivalence checks (``make eco-synth``). It is not placed.
-#. ``eco/apply_changes.tcl`` reads release 1.2's final database and the
-   change list ``eco/changes.txt`` (``make eco-layout``). Each line moves one
-   pin from its present net to another, and names the new net's driver in
-   release 1.2, so that the script stops on a database that differs from the
-   one the list was written for. The touched nets lose their wires and are
-   routed again by incremental global routing and detailed routing. The
-   script then holds every cell to its master, place and orientation, and
-   writes the database, DEF, netlist and SPEF under ``build/eco/layout``.
-#. The GDS is merged from that DEF as for release 1.2 (``make eco-gds``).
+From release 1.4 the registers of revision 2 are ordinary RTL in
+``rab_config`` and the testbench and own tests check them in every run. The
+``RESTORED`` flag is a register with an asynchronous reset on the
+synchronized ``rst_core_n``, as the spare flop built it, so a new layout
+gives it a scan flop like the other registers with a reset, and it is no
+longer the one register that the shift patterns cannot test.
 
-The change uses seven always-on spares of island 4, which stands beside the
-configuration unit's read data registers (169.9, 14.0 um), and the island's
-tie high:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - ``NAND2x1_0``
-     - ``POWER`` read in its decode cycle, from the global read decode and
-       the address 0x0008 decode, active low
-   * - ``DFFASRHQNx1_0``
-     - the ``RESTORED`` flag, on its ``clk_core`` leaf, reset by the
-       power controller's synchronized ``rst_core_n`` net
-   * - ``AO22x1_0``, ``INVx1_0``
-     - the flag's next value: set in the power-up state ``UP_ISOLATE``,
-       kept unless a ``POWER`` read clears it
-   * - ``INVx1_1``, ``OAI21x1_0``
-     - read data bit 2: release 1.2's next value, or the flag on a ``POWER``
-       read
-   * - ``NAND2x1_1``
-     - global data bit 1 with the address 0x0000 decode, in place of the
-       inverter that formed it (``ID`` bit 1)
-   * - tie high
-     - holds off the address 0x0000 term of global data bit 0 (``ID`` bit 0)
-
-The flag's flop is off the scan chains, as every spare is, so it is the one
-register of release 1.3 that the shift patterns cannot test. The sign-off
-configuration of release 1.3 (``signoff/granadilla_rab_eco.toml``) keeps the
-locked limits and adds a frozen table against release 1.2's final DEF (ports,
-clock tree, placement, base layers, pins, pin order and outline) and the
-change's own goals: no cell added, removed, moved or resized, setup at SS of
-at least +20 ps in the functional and rail-off modes, hold of at least 0,
-clock slew of at most 55 ps and power of at most 230.0 mW. ``make
-eco-gds-compare`` compares the change's GDS with release 1.2's from the same
-build on the base layers and lists the metal and via masks that changed.
+The change tools stay for the next fix after tape-out. ``make eco-layout
+ECO_CHANGES=FILE`` applies a change list to the final database: each line
+moves one pin to another net and names that net's driver in the released
+layout, so that the stage stops on a database that differs from the one the
+list was written for. The touched nets lose their wires and are routed again
+by incremental global routing and detailed routing, and the stage then holds
+every cell to its master, place and orientation. The list format is given
+beside the stage script. The spare listing checks the spares against the
+list, and the base-layer compare lists the metal and via masks that changed.
 
 Power grid and IR drop
 ----------------------
