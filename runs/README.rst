@@ -18,7 +18,7 @@ otherwise. Hold is at the fast corner (FF).
      - Router DRC
      - Area (um2)
      - Cells
-   * - R01 sizing
+   * - `R01 sizing <r01_sizing.rst>`_
      - a033d5b
      - synthesis
      - estimate only
@@ -28,7 +28,7 @@ otherwise. Hold is at the fast corner (FF).
      - n/a
      - 36,670 at 16 contexts
      - 86,980 at 16 contexts
-   * - R02 first placement
+   * - `R02 first placement <r02_first_placement.rst>`_
      - 8e7cfd0
      - placement
      - 0
@@ -38,7 +38,7 @@ otherwise. Hold is at the fast corner (FF).
      - n/a
      - 40,437
      - 123,288 (17,329 taps)
-   * - R03 first pass to GDS
+   * - `R03 first pass to GDS <r03_first_route.rst>`_
      - f5e15bd
      - GDS
      - -58.0
@@ -48,7 +48,7 @@ otherwise. Hold is at the fast corner (FF).
      - 1,616
      - 68.1% of the L
      - 111,198
-   * - R04 valid macro channels
+   * - `R04 valid macro channels <r04_valid_macros.rst>`_
      - 9019be5
      - GDS
      - +1.0
@@ -98,7 +98,7 @@ otherwise. Hold is at the fast corner (FF).
      - 0
      - 68.4% of the L
      - 115,109
-   * - R09 whole sign-off, clean checkout
+   * - `R09 whole sign-off, clean checkout <r09_signoff.rst>`_
      - fa75cc2
      - sign-off
      - +0.06 (sign-off)
