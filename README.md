@@ -120,7 +120,7 @@ The locked limits are the same file at every commit below.
 - In release 1.3 a spare flop holds `RESTORED`. It is off the scan chains, so shift cannot test it.
 - Release 1.3's netlist is proved equal to its RTL only with that flop renamed to the RTL's register. With the spare's name the proof ended without an answer.
 - Of the three mutants of R25's draw that release 1.2's testbench misses, `head_positions` now catches the mask select. The end update one is argued equivalent but not proved, and the scan-out isolation term is equivalent at RTL and caught by `check-scan-isolation`.
-- The testbench bounds the handshake lag (48 cycles), the refill after `rst_pm_n` (100) and the power-up (18) by its own figures, which the interface specification does not give, and infers `same_cycle`'s hit of the restore cycle from its neighbouring points.
+- The testbench bounds the handshake lag (48 cycles), the refill after `rst_pm_n` (100) and the power-up (18) by its own figures, which the interface specification does not give, and infers `same_cycle`'s hit of the restore cycle from its neighbouring points under fixed clock phases.
 - The utilization at the floorplan is 59.6% against the 63% at which the outline was sized, since the gated netlist is smaller.
 - The skew of a clock net split on the global routes was judged only through the layout's timing.
 - The sign-off command's slew check does not read the SDC's clock-path limit, so the 60 ps clock slew rests on the route gate.
