@@ -13,8 +13,9 @@ handshake and a bypass running while reassembly is off.
 <img src="runs/layout.png" alt="Routed layout of release 1.2 (R31)" width="480">
 
 **Status.** Release 1.3 (commit ddd25b1, run R33) is the signed-off release.
-Main holds its function folded into the sources. CI builds it, and it is not
-signed off until the 1.5 GHz grade (release 1.4) is closed.
+Main holds its function folded into the sources, built by CI and not yet
+signed off, while the 1.5 GHz grade (release 1.4, `clk_core` at 0.666 ns) is
+being closed.
 
 ## Targets and results
 
