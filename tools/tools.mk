@@ -14,6 +14,9 @@ PNR_HOOKS := $(sort $(wildcard tools/hooks/*.tcl))
 # Simulation, four-state
 SIM := poppy sim
 SIM_SEED ?= 1
+# Activity of one scope as SAIF from tick FROM, the run cut off at tick TO, where it ends with status 1:
+# $(call SIM_ACTIVITY,FILE,SCOPE,FROM,TO)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
 
 # Equivalence
 EQUIV := eqcheck
