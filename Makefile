@@ -259,3 +259,6 @@ include signoff.mk
 include views.mk
 include eco.mk
 include mutants.mk
+
+# Path census and workload power at the period of CORE_PERIOD_PS
+include census.mk
