@@ -773,6 +773,118 @@ through, the switched reset is released, the clock gates are enabled and
 ``pm_sleep_ack`` is held low. A shift through the longest chain takes
 11.4 us.
 
+Speed grade of 1.5 GHz
+----------------------
+
+Release 1.4 runs ``clk_core`` at 0.666 ns (1.502 GHz) in ``func`` and
+``rail_off``, at SS with 5% OCV and the same 20 ps of setup and 8 ps of hold
+uncertainty. The outline, the macros, the registers and every other target
+stay as they are, so the block stays on the L outline of 84,700 um\ :sup:`2`
+with IR drop, power, SLVT share and throughput held to the same limits. It
+is a new layout from the RTL, not a change on release 1.3's layers.
+
+The period is a make variable (``CORE_PERIOD_PS``), read by the constraints
+and part of every stage key. The port budgets are absolute (250 ps at the
+ingress, 360 ps at the drain), so every path from or to a port loses the
+full 48 ps, where a path between registers loses 48 ps less the 5% derate
+on it. Shift mode stays at 10 ns.
+
+The path census at 0.666 ns (R34b) ran the flow as it stands to global
+route. Nothing failed at placement. At global route, before any repair on
+the routes, 72 endpoints failed with a worst of -12.6 ps and -198.2 ps in
+total, against -20.6 ps and 135 endpoints for the same flow at 0.714 ns,
+which the routed repair took to +23.3 ps in R31. The misses are spread over
+the classes below rather than held in one, and the SLVT share rose to 24.4%
+at global route against the 25% limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (R34b, global route)
+     - Worst (ps)
+     - Failing
+     - Change planned
+   * - Drain port skid and port registers
+     - -12.6
+     - 28
+     - two-entry output register (below)
+   * - ``drain_tready`` to the port's clock-gate enables
+     - -5.5
+     - 1
+     - two-entry output register (below)
+   * - Valid macros' write data
+     - -4.7
+     - 37
+     - row data decoded a stage earlier in the write path
+   * - Head update loop
+     - -3.3
+     - 1
+     - own-context compares taken from registers (below)
+   * - Context table report select
+     - -5.0
+     - 5
+     - choice between walk and command context registered
+   * - Drain outputs (360 ps budget)
+     - -2.0
+     - 1
+     - the port register's gate branches balanced against each other
+
+Drain port
+~~~~~~~~~~
+
+Today ``drain_tready`` decides in its own cycle whether the 336-bit port
+register loads, so it reaches the twelve gate enables along the pins. A
+registered ready would cost a bubble after every beat (0.5 beats a cycle,
+below the 0.7 that the specification asks for). Instead the port register
+and the skid register become two output registers used in turn, each with a
+registered valid flag. A beat is written into the register under the write
+pointer whenever that register's flag is clear, so the load enables depend
+on registers alone. The pins read the register under the read pointer
+through a 2:1 select, and ``drain_tready`` only clears a flag and moves the
+read pointer. The port still takes one beat a cycle and answers
+``drain_tready`` in the same cycle. The cost is one select in each drain
+output path, the twelve gates doubled, and copies of the read pointer along
+the pins. The port's separate equivalence proof gets a new reference, and
+the ordering of beats is checked by the testbench's port monitor as now.
+
+Head update loop
+~~~~~~~~~~~~~~~~
+
+The loop of Head update (parity compare, masking below the head, the 64-bit
+find-first-zero, the add and the select) read -3.3 ps at global route, 19
+cells from ``result_valid``. The loop must stay one cycle. The own-context
+compares (``own_row``, ``own_mask``) are made a cycle ahead, where the
+contexts of the row and of the mask are already known, so that the select
+is driven by one registered flag.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Only the clocked part of the power scales with the clock. From R34b's
+workload power at global route at both periods, the block draws about
+242.5 mW at sign-off at 0.666 ns against 229.9 mW in R31. Scaled per rail
+on R31's grid, ``VSS`` drops 2.34% (14.77 mV) under the 2.4% limit, ``VDD_SW``
+2.06% and ``VDD`` 1.09%. That leaves about 6 mW on ``VSS``, too little for
+the cells that the timing repair will add, and the drop's worst point is
+still at valid macro 3, 24 um from the nearest ``VSS`` bump column. The grid
+therefore takes ``VSS`` straps over the valid group's east column (macros 3
+and 7), where fewer than 1% of the routing tracks are used. A grid analysis
+on the placed design then decides between doubling ``VSS`` on M6 toward the
+bump column, which crosses macros 2 and 6 where M6 is about 40% used, and
+widening ``VSS`` on M8 and M9 at the cost of ``VDD_SW`` area. Moving the
+valid group west is not planned, because the 13 um channel west of it is
+the busiest nearby (M3 at 66.5%) and macro 3 would leave its ``VDD_SW``
+bump column.
+
+Testbench
+~~~~~~~~~
+
+The sign-off command runs the testbench at the design's period. The
+testbench draws its random offsets as fractions of the ``clk_core`` period,
+never places a reset edge on a clock edge, and derives each bound from what
+it counts (R34a), so it runs unchanged at 0.666 ns. The limits file moves to
+0.666 ns when the layout is closed, not before.
+
 Floorplan
 ---------
 
