@@ -10,7 +10,7 @@ datapath and all 24 SRAM macros sit on a switched rail (`VDD_SW`). A small
 always-on part keeps the ports, the configuration, the power-manager
 handshake and a bypass running while reassembly is off.
 
-<img src="runs/layout.png" alt="Routed layout of release 1.2 (R31)" width="480">
+<img src="runs/layout_small.png" alt="Routed layout of release 1.2 (R31)">
 
 **Status.** Release 1.3 (commit ddd25b1, run R33) is the signed-off release.
 Main holds its function folded into the sources, built by CI and not yet
