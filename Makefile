@@ -7,7 +7,13 @@ SDC := constraints/$(TOP).sdc
 include tools/tools.mk
 
 # clk_core period in func and rail_off, read by the constraints; part of every stage key
-CORE_PERIOD_PS ?= 714.0
+# It defaults to the limits' period, so that the flow and the sign-off command always judge the same clock.
+ifndef CORE_PERIOD_PS
+CORE_PERIOD_PS := $(shell python3 scripts/core_period.py signoff/$(TOP).limits.toml)
+endif
+ifeq ($(strip $(CORE_PERIOD_PS)),)
+$(error no clk_core period: scripts/core_period.py could not read signoff/$(TOP).limits.toml)
+endif
 export CORE_PERIOD_PS
 
 # Sources
