@@ -25,6 +25,14 @@ each. Rows 42 to 45 come from reading the specification of register revision
 2 and the plan of its metal-only change (release 1.3) against release 1.2's
 RTL, testbench and continuous integration.
 
+Rows 46 to 51 come from a review of the plan of release 1.4, the 1.5 GHz
+speed grade (Granadilla-RAB design plan, section Speed grade of 1.5 GHz),
+by a reader who had only the requirements and the plan. Six of its eight
+findings are kept as rows, and two are folded into rows 46 and 48. Each fix
+is in the plan. The changes themselves come with the second part of the
+release, so the last column names the run or test that will settle each;
+only row 50 is settled now.
+
 .. list-table::
    :header-rows: 1
    :widths: 3 34 7 30 26
@@ -568,5 +576,84 @@ RTL, testbench and continuous integration.
      - Release 1.3: CI targets of commit ddd25b1 (``ci-eco-layout``,
        ``ci-eco-route``, ``ci-eco-equiv``). Release 1.4: ``ci-flow``,
        ``ci-route`` and ``ci-equiv``.
+
+   * - 46
+     - The two output registers move ``drain_tready``'s long wire rather
+       than remove it: after a transfer the next beat must show at every
+       pin, so some state along the 350 um of pins still follows
+       ``drain_tready`` in its cycle, and each output gains a select on a
+       class already at -2.0 ps. A write pointer not reset with the flags
+       sends the second beat first, and a burst lock released at the pins
+       brings ``drain_tready`` back to the 336 load multiplexers. A proof
+       against the new port's own form would not cover the change of
+       registers.
+     - high
+     - Twelve one-hot copies of the read pointer beside the gate groups,
+       ``drain_tready`` as a buffered line, both legs budgeted against
+       286 ps before adoption, pointers, flags and copies reset together,
+       the lock released at the port's accept as now, and the new port
+       proved against the present port and skid with the three pointer
+       invariants.
+     - Flow at 0.666 ns to global route with the new port (both legs against
+       -5.5 and -2.0 ps in R34b); ``equiv-drain-port`` against the present
+       port; tests toggling ``drain_tready`` every cycle and resetting with
+       both registers full. Not yet run.
+   * - 47
+     - The SLVT share has no budget. R34b reads 24.4% at global route
+       against 25%, a margin of a few hundred cells, before the routed
+       repair closes 72 endpoints (-198.2 ps) and before the port's 336
+       selects are added.
+     - high
+     - Share recorded at every stage, counted as the own check counts it;
+       port selects off SLVT unless needed; a power recovery pass after the
+       routed repair; hold buffers from RVT.
+     - ``make check-vt`` on the final netlist of the routed flow at
+       0.666 ns. Not yet run.
+   * - 48
+     - The ``VSS`` headroom is overstated at its worst point: scaled by the
+       valid group alone, whose access power follows the clock, valid macro
+       3 reads 2.36% rather than 2.34%, and the write data repair lands
+       there. The M6 option crosses the pin channels between valid macros 2
+       and 3 and 6 and 7. Registering the valid write data would leave up to
+       1,024 macro inputs needing 50 ps of hold from wire alone, padded in
+       the same channels.
+     - medium
+     - Grid chosen for at most 2.3% from a sign-off power report at
+       0.666 ns: M7 ``VSS`` straps over macros 3 and 7 first, then M8 and M9,
+       M6 last. The final write enable AND stays after the new register.
+     - Static IR analysis of every rail on the placed and the signed-off
+       design at 0.666 ns; ``make hold-census`` on the routed layout
+       (valid write data family). Not yet run.
+   * - 49
+     - A registered same-context flag in the head update loop goes wrong
+       when a mask is held behind a drain read, or a stale row is dropped,
+       while another context's head enters the stage: the next mask of the
+       first context takes that head and lap and can pass unwritten bytes.
+     - medium
+     - Flag recomputed every cycle against the stage's content after the
+       edge, with a stage-written term; the pipeline model takes the flag,
+       the hold and the drop before the RTL.
+     - ``make model`` with the new flag; directed tests of the hold and the
+       drop. Not yet run.
+   * - 50
+     - The flow can run at 0.666 ns while the limits, the early check and
+       the testbench judge 0.714 ns, so a layout that misses 0.666 ns could
+       read as a pass, with two sources for one period.
+     - medium
+     - The make variable takes its default from the limits' ``clk_core``
+       period, and no run at 0.666 ns is signed off before the limits move.
+       The testbench holds at any period (R34a).
+     - Settled: ``scripts/core_period.py`` reads 714.0 from the limits, 666.0
+       from a copy at 0.666 ns, and fails on a copy without the clock; R34a
+       runs the whole testbench at four periods.
+   * - 51
+     - Registering the context table's report select delays each walk
+       report by a cycle. If the walk's finished term still comes from the
+       walk index, the clamps can close while the last context's report is
+       in the register, and ``BYTES_LOST_AT_SLEEP`` misses its bytes.
+     - low
+     - The finished term is taken from the report register's valid bit.
+     - Sleep test in which only the last walked context holds bytes. Not
+       yet run.
 
 No requirement was relaxed to close a finding.

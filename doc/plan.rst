@@ -784,10 +784,14 @@ with IR drop, power, SLVT share and throughput held to the same limits. It
 is a new layout from the RTL, not a change on release 1.3's layers.
 
 The period is a make variable (``CORE_PERIOD_PS``), read by the constraints
-and part of every stage key. The port budgets are absolute (250 ps at the
-ingress, 360 ps at the drain), so every path from or to a port loses the
-full 48 ps, where a path between registers loses 48 ps less the 5% derate
-on it. Shift mode stays at 10 ns.
+and part of every stage key. It defaults to the limits' ``clk_core`` period,
+so the flow, the early check and the sign-off command judge 0.714 ns until
+the limits move to 0.666 ns, and no run at 0.666 ns is signed off before
+then. Every setup path loses exactly 48 ps of slack, since the derate scales
+delays and not the period. The port budgets are absolute (250 ps at the
+ingress, 360 ps at the drain), so a drain port path keeps 666 - 360 - 20 =
+286 ps, 14.4% less than at 0.714 ns, where a path between registers loses
+6.9% of its time. Shift mode stays at 10 ns.
 
 The path census at 0.666 ns (R34b) ran the flow as it stands to global
 route. Nothing failed at placement. At global route, before any repair on
@@ -842,10 +846,32 @@ pointer whenever that register's flag is clear, so the load enables depend
 on registers alone. The pins read the register under the read pointer
 through a 2:1 select, and ``drain_tready`` only clears a flag and moves the
 read pointer. The port still takes one beat a cycle and answers
-``drain_tready`` in the same cycle. The cost is one select in each drain
-output path, the twelve gates doubled, and copies of the read pointer along
-the pins. The port's separate equivalence proof gets a new reference, and
-the ordering of beats is checked by the testbench's port monitor as now.
+``drain_tready`` in the same cycle.
+
+Some state along the pins must still follow ``drain_tready`` in its own
+cycle, because the next beat must show at every pin after a transfer. That
+state becomes twelve copies of the read pointer, one beside each gate group,
+each a one-hot pair so that every output is a single AO22. ``drain_tready``
+runs to them as a buffered line along the south edge. The gain over today's
+port is the lead of a clock gate's clock pin over the flops behind it, which
+R34b does not give, so the change is adopted only when a flow at 0.666 ns to
+global route with the new port shows both legs (``drain_tready`` to the
+copies, and the copies to the pins) inside 286 ps, against -5.5 ps and
+-2.0 ps in R34b. The selects and copies stay off SLVT unless a path needs
+them. Both pointers, both flags and every copy are reset together by
+``rst_core_n``, since a write pointer left at 1 after reset would send the
+second beat first. The burst lock is released as now, by the ``tlast`` of
+the beat that the port accepts, so ``drain_tready`` never reaches the source
+choice.
+
+The new port is proved equal to the present one (port register and skid)
+by the drain port's own equivalence job, with the present port as the
+reference. The proof needs three invariants: both flags clear means the
+pointers are equal, one flag set means it is the flag under the read
+pointer, and both set means the pointers are equal again. The testbench gets
+a test that toggles ``drain_tready`` every cycle and one that resets the
+port with both registers full and sends a beat in the first cycle after
+reset, with the port monitor checking order and the transfer count.
 
 Head update loop
 ~~~~~~~~~~~~~~~~
@@ -857,6 +883,39 @@ compares (``own_row``, ``own_mask``) are made a cycle ahead, where the
 contexts of the row and of the mask are already known, so that the select
 is driven by one registered flag.
 
+The flag is computed every cycle against what the stage register will hold
+after the edge, holds included, and carries a term that says the stage was
+written. Without it a mask held behind a drain read, or a stale row dropped
+without loading the stage, would leave the flag set while the stage holds
+another context's head, and the next mask of the first context would take
+that head and lap. The pipeline model of ``make model`` takes the flag, the
+hold and the drop before the RTL changes, and each case becomes a directed
+test.
+
+Report select
+~~~~~~~~~~~~~
+
+The context table's choice between the walk and the command context
+(-5.0 ps, 14 cells from ``quiesce_state`` to ``report_head``) is
+registered. That delays each walk report by a cycle, so the walk's
+finished term is taken from the report register's valid bit and not from
+the walk index. Otherwise the sleep sequence could close the clamps while
+the last context's report is still in the register, and
+``BYTES_LOST_AT_SLEEP`` would miss it. A sleep test in which only the last
+walked context holds bytes checks the counter.
+
+Threshold share
+~~~~~~~~~~~~~~~
+
+The SLVT share reached 24.4% at global route in R34b, against the 25% limit
+and 20.0% at 0.714 ns, before the routed repair adds its own. The share is
+counted as the own check counts it (every standard cell but taps, fill,
+decaps and spares, hold buffers included) and recorded at every stage of
+each run. The changes above lower the setup demand that the repair answers
+with SLVT cells. After the routed repair, a power recovery pass swaps cells
+with positive slack back to RVT or LVT, and hold buffers are taken from RVT.
+The share is judged on the final netlist.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -864,17 +923,33 @@ Only the clocked part of the power scales with the clock. From R34b's
 workload power at global route at both periods, the block draws about
 242.5 mW at sign-off at 0.666 ns against 229.9 mW in R31. Scaled per rail
 on R31's grid, ``VSS`` drops 2.34% (14.77 mV) under the 2.4% limit, ``VDD_SW``
-2.06% and ``VDD`` 1.09%. That leaves about 6 mW on ``VSS``, too little for
-the cells that the timing repair will add, and the drop's worst point is
-still at valid macro 3, 24 um from the nearest ``VSS`` bump column. The grid
-therefore takes ``VSS`` straps over the valid group's east column (macros 3
-and 7), where fewer than 1% of the routing tracks are used. A grid analysis
-on the placed design then decides between doubling ``VSS`` on M6 toward the
-bump column, which crosses macros 2 and 6 where M6 is about 40% used, and
-widening ``VSS`` on M8 and M9 at the cost of ``VDD_SW`` area. Moving the
-valid group west is not planned, because the 13 um channel west of it is
-the busiest nearby (M3 at 66.5%) and macro 3 would leave its ``VDD_SW``
-bump column.
+2.06% and ``VDD`` 1.09%. That leaves about 6 mW on ``VSS`` if the load grows evenly.
+The worst point is still at valid macro 3, 23 um from the nearest ``VSS``
+bump column, and the valid macros' access power scales with the clock (714 /
+666 = 1.072), so scaled by the group alone the drop there is 2.36%, and the
+valid write data's repair lands beside the same point. The limits' macro
+figures (2.5 mW a bank, 1.2 mW a valid macro) are fixed and do not scale.
+
+The grid is chosen for a drop of at most 2.3% on every rail, 0.1 points
+under the limit, from per-instance power of a sign-off power report at
+0.666 ns after the routed repair rather than from R31 scaled. The first
+step is ``VSS`` straps on M7 over the valid group's east column (macros 3
+and 7), where fewer than 1% of the routing tracks are used. If that is not
+enough, ``VSS`` is widened on M8 and M9, where ``VDD_SW`` still has 0.34
+points of room. Doubling ``VSS`` on M6 toward the bump column is the last
+choice, because it crosses macros 2 and 6, where M6 is about 40% used, and
+the 11 um pin channels between macros 2 and 3 and between 6 and 7, from
+which release 1.1's M6 doubling was taken off. Moving the valid group west
+is not planned, because the 13 um channel west of it is the busiest nearby
+(M3 at 66.5%) and macro 3 would leave its ``VDD_SW`` bump column.
+
+The valid macros need 50 ps of hold on their inputs, as the banks do. If
+the write path decodes the row data a stage earlier, a register would drive
+the macro inputs through wire alone, and up to 1,024 data and mask inputs
+could need hold padding in the valid channels, beside the ``VSS`` worst
+point. The final write enable AND is therefore kept after the new register,
+and ``make hold-census`` on the routed layout at 0.666 ns counts the valid
+write data family.
 
 Testbench
 ~~~~~~~~~
