@@ -293,13 +293,32 @@ has no counterpart once the RTL holds the change.
 -----------------
 
 Release 1.4 is a 1.5 GHz speed grade of the same block (``clk_core`` at
-0.666 ns), a new layout from RTL. Its first part folds revision 2 into the
-sources, makes the testbench hold at any ``clk_core`` period (record R34a)
-and measures a path census at 0.666 ns (record R34b). The period is the make
-variable ``CORE_PERIOD_PS``, which the constraints read and every stage key
-holds, with 714 as its default. The locked limits stay at 0.714 ns during
-this part. Its second part will close the design at 0.666 ns. Until then main
-is built by ``make ci`` and is not signed off.
+0.666 ns), a new layout from RTL. Its first part changes no timing and signs
+nothing off. The locked limits stay at 0.714 ns, and the second part closes
+the design at 0.666 ns once they move.
+
+Register revision 2 is now ordinary RTL. ``rtl/``, ``tb/`` and ``tests/``
+hold what release 1.3 applied as patches to copies, and the testbench runs
+the revision 2 tests as its twelfth set of plusargs in every run. ``ID``
+stays ``0x52414202``, since a speed grade changes no register. Release 1.3's
+patches, change list, patched-copy targets, its own sign-off configuration
+and CI items left main. The change stage script, its list format, the spare
+listing and the base-layer compare stay for the next metal-only change
+(``eco/README.rst``). The nine named mutants of release 1.3 now apply to
+``rtl/`` (``make named-mutants``, 14 runs, each caught by its named test),
+and the scan-out isolation fault is an own check of the final netlist
+(``make check-scan-isolation``). Both run in CI.
+
+The period is the make variable ``CORE_PERIOD_PS``, which the constraints
+read and every stage key holds. Its default is read from the limits' period
+of ``clk_core`` in ``func`` and ``rail_off``, so it follows the lock.
+
+Record R34a makes the testbench hold at any ``clk_core`` period and runs it
+at four. Record R34b is the path census at 0.666 ns through global route,
+with the workload power and the drop it implies on R31's grid, and ends
+with the changes it calls for. The plan of the grade (Granadilla-RAB design
+plan, section Speed grade of 1.5 GHz) takes those changes, and rows 46 to 51
+of the design review come from its review.
 
 Own checks
 ----------
