@@ -549,6 +549,14 @@ asynchronously and released synchronously to its own clock.
        is high, the block stays asleep and raises ``pm_sleep_ack`` again
        once its isolated state is in force
 
+``rst_core_n`` reaches the ports asynchronously. The first rising edge of
+``clk_core`` after its assertion must already see ``ingress_tready`` and
+``drain_tvalid`` low, so no transfer is taken at that edge or at any later
+edge while the reset is asserted. An assertion at the same instant as a
+rising edge is not defined, because it falls inside the recovery window of
+the port registers. The testbench therefore asserts both resets between the
+edges of both clocks.
+
 The switched domain has no reset port of its own. After ``rst_core_n`` the
 block runs step 4 when ``pm_sleep_req`` is low, or stays asleep when it is
 high. Reassembly never resumes with data from before a reset: every context
