@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 sizes="${SIZES:-64 80}"
 tests="${TESTS:-workload latency random power reset_core reset_pm reset_both config limits directed stream}"
 out="${OUT:-build/bench-sizes}"
+period="${PERIOD_NS:-0.714}"
 models="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 rtl="rtl/rab_pkg.sv $(ls rtl/*.sv | grep -v rtl/rab_pkg.sv) $(ls rtl/macros/*.sv)"
 failed=0
@@ -22,7 +23,7 @@ for size in $sizes; do
 
     for test in $tests; do
         log="$build/$test.log"
-        if timeout 120 "$build/obj/Vgranadilla_rab_tb" +test="$test" +period_ns=0.714 > "$log" 2>&1 \
+        if timeout 120 "$build/obj/Vgranadilla_rab_tb" +test="$test" +period_ns="$period" > "$log" 2>&1 \
             && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
             passed=$((passed + 1))
         else

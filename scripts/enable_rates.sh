@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 size="${SIZE:-16}"
 out="${OUT:-build/enable-rates}"
+period="${PERIOD_NS:-0.714}"
 models="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 rtl="rtl/rab_pkg.sv $(ls rtl/*.sv | grep -v rtl/rab_pkg.sv) $(ls rtl/macros/*.sv)"
 
@@ -18,7 +19,7 @@ verilator --binary --timing -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBA
 # Every test gives its port hash, the workload also the rates
 for test in ${TESTS:-workload latency random power reset_core reset_pm reset_both config limits directed stream}; do
     log="$out/$test.log"
-    timeout 300 "$out/obj/Vgranadilla_rab_tb" +test="$test" +period_ns=0.714 > "$log" 2>&1 || true
+    timeout 300 "$out/obj/Vgranadilla_rab_tb" +test="$test" +period_ns="$period" > "$log" 2>&1 || true
     grep -qx "BENCH PASS" "$log" || { tail -5 "$log"; echo "enable_rates: +test=$test failed"; exit 1; }
     echo "$test $(grep '^PORTS' "$log")"
 done
