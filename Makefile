@@ -23,7 +23,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census spare-picture model bench check-ordering check-ordering-fault signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census spare-picture model bench bench-period check-ordering check-ordering-fault signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -222,6 +222,11 @@ bench:
 	@# The simulator ends with status 0 after a failed test, so the verdict is read from the log.
 	@grep -qx "BENCH PASS" build/bench/sim.log && ! grep -q "BENCH FAIL" build/bench/sim.log \
 	    || { echo "bench: no BENCH PASS, or a BENCH FAIL, in build/bench/sim.log"; exit 1; }
+
+# Every testbench run of design.json at other clk_core periods, in ns
+BENCH_PERIODS ?= 0.714 0.666 0.625 0.800
+bench-period:
+	scripts/bench_period.sh $(BENCH_PERIODS)
 
 # Drain reads held against bank writes in flight, in the testbench runs on the RTL
 ORDERING := build/ordering

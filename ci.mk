@@ -4,14 +4,18 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_OUT := build/signoff
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv \
+.PHONY: ci ci-bench ci-bench-666 ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv \
     ci-scan-isolation
 
-ci: ci-bench ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-scan-isolation
+ci: ci-bench ci-bench-666 ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-scan-isolation
 
 # Sources, testbench and coverage against the locked limits
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(CI_CORES) --out $(CI_OUT)/ci-bench
+
+# Testbench at the next speed grade's clk_core period, beside the sign-off command's run at the design's
+ci-bench-666:
+	OUT=build/ci-bench-666 scripts/bench_period.sh 0.666
 
 # Drain reads after the bank writes they rely on, on the RTL, and the check seen failing on late writes
 ci-ordering: check-ordering check-ordering-fault
