@@ -74,7 +74,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the sources, testbench, coverage and mutants, the whole testbench
 at 0.666 ns, the ordering check, the named mutants, the flow through routing with early sign-off of the
 placement, the floorplan check, the route gate, the equivalence proof and
-the scan isolation check.
+the scan isolation check. On a clean clone of db616d9 with an empty
+`HOME`, `.ci/run` passed in 28 minutes (1,676 s) on eight cores with
+`CI_CORES=4`.
 
 The `clk_core` period is the make variable `CORE_PERIOD_PS`, whose default
 is the limits' period (714 ps today). The constraints read it and every
