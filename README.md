@@ -15,7 +15,9 @@ handshake and a bypass running while reassembly is off.
 **Status.** Release 1.3 (commit ddd25b1, run R33) is the signed-off release.
 Main holds its function folded into the sources, built by CI and not yet
 signed off, while the 1.5 GHz grade (release 1.4, `clk_core` at 0.666 ns) is
-being closed. Its testbench passes at 0.714, 0.666, 0.625 and 0.800 ns
+being closed. Run through the sign-off command at 0.714 ns (R34c), main
+passes every check on the design and fails only the compare with release
+1.2's recorded figures. The testbench passes at 0.714, 0.666, 0.625 and 0.800 ns
 (R34a), and the path census at 0.666 ns (R34b) reads -12.6 ps worst at
 global route, 72 endpoints short, before any repair on the routes.
 
@@ -76,7 +78,8 @@ at 0.666 ns, the ordering check, the named mutants, the flow through routing wit
 placement, the floorplan check, the route gate, the equivalence proof and
 the scan isolation check. On a clean clone of db616d9 with an empty
 `HOME`, `.ci/run` passed in 28 minutes (1,676 s) on eight cores with
-`CI_CORES=4`.
+`CI_CORES=4`. A clean clone of 7f8b2b0 passed in 1,665 s while R34c ran
+on the same machine.
 
 The `clk_core` period is the make variable `CORE_PERIOD_PS`, whose default
 is the limits' period (714 ps today). The constraints read it and every
@@ -132,6 +135,7 @@ The locked limits are the same file at every commit below.
 - The `latency` test fails with seeds 2 to 5 at every period, on the old bench as on the new ("back-to-back segment ... took 17 cycles to its first byte, allowed 16"). The sign-off command runs seed 1 (R34a). In each of the seven failures the first segment is one beat of one context and the second, a cycle later, two beats of another. The drain serves the second context first, as its round-robin turn allows and the bench's own round-robin check accepts, so the first segment's beat leaves 3 cycles after its 14, where the bench allows it 2. The bench's allowance for the first segment does not count two beats of another context ahead of it. The 14-cycle figure of the interface specification holds for an idle drain only, and the specification gives no back-to-back figure.
 - The power handshake holds only for `clk_core` periods from about 0.53 to 0.9 ns: at 0.5 ns an early sleep request leaves the acknowledge state high for less than a `clk_pm` period, and at 1.2 ns a wake turned back early never drops the acknowledge (R34a, probes outside the grade's periods).
 - The 1.5 GHz grade is not closed: at 0.666 ns the flow reaches global route 12.6 ps short with 24.4% SLVT cells (R34b), and the plan's changes (design review rows 46 to 51) are not yet made. The `VSS` drop at 0.666 ns, 2.34%, is scaled from R31 and not analysed.
+- Main's layout at 0.714 ns (R34c) has 2,814 endpoints under a timing exception against release 1.2's recorded 2,808, so the sign-off command's record compare fails. The six endpoints were not traced.
 - The utilization at the floorplan is 59.6% against the 63% at which the outline was sized, since the gated netlist is smaller.
 - The skew of a clock net split on the global routes was judged only through the layout's timing.
 - The sign-off command's slew check does not read the SDC's clock-path limit, so the 60 ps clock slew rests on the route gate.
