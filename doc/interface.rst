@@ -538,10 +538,11 @@ asynchronously and released synchronously to its own clock.
        value throughout and afterwards changes only as the handshake says
    * - ``rst_pm_n`` alone
      - 3 ``clk_pm`` cycles
-     - the request synchronizer and the handshake logic on ``clk_pm``
+     - the handshake logic on ``clk_pm`` and its ready flag, but not the
+       request synchronizer, which keeps sampling ``pm_sleep_req``
      - ``pm_sleep_ack`` keeps its value. The core logic holds its power
-       state until the request synchronizer has refilled, then acts on the
-       request level
+       state until the ready flag returns, five ``clk_pm`` edges after
+       the release, then acts on the request level
    * - both
      - the longer of the two
      - everything, ``pm_sleep_ack`` included (it is low afterwards)

@@ -615,9 +615,12 @@ only the synchronous reset from the controller.
        acknowledge state is held.
    * - ``rst_pm_n``
      - 3 ``clk_pm`` cycles
-     - clears the request synchronizer and the handshake logic on
-       ``clk_pm``. The controller holds its state until the ready flag shows
-       a refilled synchronizer. ``pm_sleep_ack`` is held.
+     - clears the handshake logic on ``clk_pm`` and the ready flag, which
+       rises on the fifth
+       ``clk_pm`` edge after the release. The request synchronizer is
+       cleared only while both resets are asserted, so the level that
+       ``clk_core`` sees never moves with this reset. The controller holds its state until
+       the ready flag returns. ``pm_sleep_ack`` is held.
    * - both together
      - the longer of the two
      - clears everything, the acknowledge state and ``pm_sleep_ack``
@@ -631,7 +634,7 @@ Each minimum is one cycle more than the deepest synchronizer chain that the
 reset clears on its clock. On ``clk_core`` the request from ``clk_pm``
 passes two synchronizer stages and a register that keeps it one cycle behind
 the ready flag. That makes three flops, and ``rst_core_n`` lasts four
-cycles. On ``clk_pm`` the request synchronizer has two stages, and
+cycles. On ``clk_pm`` the reset synchronizer has two stages, and
 ``rst_pm_n`` lasts three. The extra cycle covers an assertion that falls
 next to a clock edge. The switched reset is held for 16 edges so that it
 covers a registered reset tree into about 16,000 flops with room to spare.
