@@ -196,17 +196,24 @@ numbers:
 * the drain pointer ``D``, the next byte to be sent to host DMA,
 * the head ``H``, the first byte not yet received in sequence (``D`` is never
   above ``H``),
-* the end ``E``, one past the highest byte received so far (``H`` is never
-  above ``E``).
+* the end ``E``, one past the highest byte accepted so far (``H`` is never
+  above ``E``). Bytes discarded by the window test do not move it.
+
+``H`` follows the received bytes as their valid bits are scanned, so it can
+trail them. The scanner reads one row of 64 valid bits a cycle, shared in
+round robin by the contexts that need one, and each context gets a row at
+most every 6 cycles. After a hole is filled, ``H`` therefore gains about 64
+bytes every 6 cycles, while ingress can bring 32 bytes a cycle. The round
+robin of the drain serves bytes below ``H`` only.
 
 A byte of sequence ``s`` for an enabled context is accepted when
 ``(s - D) mod 2^32`` is below ``RING``, and discarded otherwise (it is then
 counted in ``BYTES_OUTSIDE``). The test uses the drain pointer of completed
 bank reads, which runs ahead of the last byte passed at the drain port by at
-most 512 bytes. A byte more than ``RING`` above the last byte seen at the
-drain port is therefore always discarded, and a byte within ``RING - 512``
-of it is always accepted. A segment may be cut at either end this way, and
-its kept bytes are written as usual. A byte below ``D`` has been drained
+most 512 bytes. A byte ``RING + 512`` or more above the last byte seen at
+the drain port is therefore always discarded, and one from 512 up to
+``RING`` above it is always accepted. A segment may be cut at either end
+this way, and its kept bytes are written as usual. A byte below ``D`` has been drained
 already and is discarded.
 
 Bytes from ``D`` up to ``H`` are sent on the drain port in sequence order. A
@@ -214,8 +221,10 @@ context with bytes waiting is served in round robin with the other contexts.
 Each turn is a burst of one to four beats of one context, in sequence order,
 and the burst's last beat has ``tlast`` set. A reassembled beat covers 32
 sequence numbers starting at a multiple of 16: lane ``i`` carries byte
-``seq + i``. A lane is kept when its byte lies from ``D`` up to ``H``. Lanes
-that are not kept are zero.
+``seq + i``. A burst's first beat starts at the multiple of 16 at or below
+``D``, and each later beat starts 32 after the one before. A lane is kept
+when its byte lies from ``D`` up to ``H``, and every reassembled beat keeps
+at least one lane. Lanes that are not kept are zero.
 
 When two segments carry the same byte and neither has been drained, the drain
 port carries one of the two values, and which one is not specified.
@@ -248,9 +257,18 @@ its last.
 Reassembled bursts, bypassed segments and configuration responses share the
 drain port in round robin, in that order. A source keeps the port from the
 first beat of a burst, segment or response to its beat with ``tlast``. When
-that beat is taken, the port passes to the next source in the order that has
-a beat waiting, so a waiting source waits for at most one burst of each other
-source.
+that beat enters the drain port's two output registers, the port passes to
+the next source in the order that has a beat waiting. A waiting source
+therefore waits for at most one burst of each other source, and for up to
+two beats that were chosen before it began to wait and still sit in the
+output registers.
+
+Ingress passes beats on in order, and the bypass holds four beats. A
+configuration packet or segment that follows bypassed beats waits at
+ingress while the bypass is full. With the drain port idle and room in the
+bypass, a bypassed beat taken at ingress at rising edge ``n`` of
+``clk_core`` can leave at edge ``n + 3``, and the response to a global read
+or write at edge ``n + 5``. From then on it counts as waiting.
 
 iSCSI PDU marking
 -----------------
@@ -293,7 +311,8 @@ at least keep bits 0 to 15 set. Its fields, little-endian:
      - start: log2 of ``RING``, from 8 to log2 ``WINDOW``
    * - 11
      - flags
-     - start: bit 0 header digest enable, bit 1 data digest enable
+     - start: bit 0 header digest enable, bit 1 data digest enable. Bits
+       2 to 7 are ignored
 
 The context number is ``ingress_tuser[38:32]``. Other bytes are ignored.
 A configuration beat with ``tlast`` low, or with any of keep bits 0 to 15
@@ -306,14 +325,17 @@ the order of their packets. A response is sent when the command has taken
 effect. Ingress holds every later beat (``ingress_tready`` low) from a start
 or stop packet until its context's new state is in force, so every segment
 after a start packet is reassembled and every segment after a stop packet is
-bypassed.
+bypassed. A start or a stop waits for the beats of its context in flight, as
+below, but up to two beats of the context that already wait in the drain
+port's output registers are not waited for. They leave ahead of the
+response.
 
 Start
   Waits until no segment, scan or drain beat of the context is in flight,
   clears the context's valid bits over its ring, sets ``D``, ``H`` and ``E``
   to the start sequence, sets the ring size and digest enables, and enables
-  the context. Bytes of an earlier use of the context are discarded and never
-  sent. A start of an enabled context restarts it the same way.
+  the context. Other bytes of an earlier use are discarded and never sent. A
+  start of an enabled context restarts it the same way.
 
 Stop
   Waits until no segment, scan or drain beat of the context is in flight and
@@ -332,11 +354,13 @@ are zero.
    * - Bytes
      - Field
    * - 0
-     - opcode, as received
+     - opcode, as received. For a malformed packet, echoed from ``tdata``
+       as driven, whatever the keep bits
    * - 1
      - status
    * - 3:2
-     - tag, as received
+     - tag, as received. For a malformed packet, echoed from ``tdata`` as
+       driven, whatever the keep bits
    * - 7:4
      - read data (0 unless a read succeeded)
 
@@ -354,7 +378,8 @@ are zero.
    * - 3
      - ring size out of range (start)
    * - 4
-     - switched rail not on (start, stop, context register)
+     - switched rail not on (start, stop, context register): ``POWER[1:0]``
+       is not 0 in the cycle in which the packet is decoded
    * - 5
      - unknown or read-only register address
    * - 6
@@ -371,7 +396,9 @@ Registers
 
 Global registers are in the always-on logic and answer in every power state.
 Counters are 32 bits, wrap, survive sleep and are cleared only by
-``rst_core_n``.
+``rst_core_n``. Every global register and counter is read in the cycle in
+which the packet is decoded. A context register is read in the switched
+domain after every earlier segment beat has been passed to it.
 
 .. list-table::
    :header-rows: 1
@@ -481,6 +508,9 @@ whatever the command.
      - ``END``
      - ``E``
 
+While a context is disabled, its ``HEAD``, ``DRAIN``, ``END`` and
+``CONTROL[11:1]`` read values that are not specified.
+
 Counters of bytes count each byte once. ``BYTES_ACCEPTED`` and
 ``BYTES_OUTSIDE`` together equal the bytes of non-malformed reassembled
 beats. When no traffic is in flight, ``BYTES_DRAINED`` equals the sum of
@@ -497,7 +527,9 @@ four-phase on ``pm_sleep_req`` and ``pm_sleep_ack``:
    boundary, finishes every segment already steered, drains every context up
    to its head, counts ``E - H`` of each enabled context into
    ``BYTES_LOST_AT_SLEEP``, disables every context, isolates and resets the
-   switched domain and stops its clock. It then raises ``pm_sleep_ack``. The
+   switched domain and stops its clock. It then raises ``pm_sleep_ack``. Up
+   to two reassembled beats may still wait in the drain port's output
+   registers, which are always on. They leave after the acknowledge. The
    manager may now remove ``VDD_SW``.
 3. The manager restores ``VDD_SW`` and then drops ``pm_sleep_req``.
 4. The block runs the switched clock with the switched reset held for 16
@@ -507,9 +539,16 @@ four-phase on ``pm_sleep_req`` and ``pm_sleep_ack``:
 
 While the rail is not on, every data segment takes the bypass, global
 registers answer as usual, and every start, stop or context register read is
-answered with status 4. A request that falls before step 2 completes is seen
-only after the block is asleep, and a request that rises again during step 4
-is seen after power-up completes: the block never stops halfway.
+answered with status 4. A start taken at ingress while the rail is on can
+wait there behind earlier beats and be decoded after the request is seen,
+and it then gets status 4.
+
+The block never stops halfway. It samples the request level only while it
+is on or off. A request that falls during step 2 is therefore seen once the
+block is asleep, and the block then runs step 4. A request that rises and
+falls again while the block powers up, or after a reset before the block
+acts on the request again (see Resets), is not seen, and ``pm_sleep_ack`` stays as it was.
+``pm_sleep_req`` rises again only after ``pm_sleep_ack`` has fallen.
 
 ``pm_sleep_ack`` is driven by a ``clk_pm`` register and changes only as steps
 2 and 4 say.

@@ -212,7 +212,7 @@ contexts, where an offset in the ring has ``WINDOW_LOG2`` = 10 bits.
      - 11
    * - drain pointer of completed reads, offset and lap
      - 11
-   * - end ``E``, one past the highest byte received
+   * - end ``E``, one past the highest byte accepted
      - 32
    * - sequence number of the next PDU start
      - 32
