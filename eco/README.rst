@@ -3,9 +3,14 @@ Metal-only changes
 
 A metal-only change rewires spare cells that already stand on the base
 layers of a released layout, and routes the touched nets again in metal and
-vias only. Release 1.3 was made this way on release 1.2; its change list and
-patches stay in the commit that release 1.3 was signed off from (see the
-release table in the README). The tools here serve the next such change.
+vias only. Release 1.3 was made this way on release 1.2. Later layouts hold
+its function in the RTL and no longer need the change, so its files are kept
+in ``release_1.3/`` outside the build and CI: the change list
+(``changes.txt``), the spare flops' register names (``registers.txt``) and the
+patches that took release 1.2's RTL, testbench and tests to release 1.3.
+They run at commit ddd25b1, whose ``eco.mk`` reads them from ``eco/``
+(``make eco-build`` and ``make eco-own-checks`` on release 1.2's layout). The
+tools here serve the next such change.
 
 Files
 -----
