@@ -275,10 +275,11 @@ to the patched RTL's register name. With the spare's name it ended without
 an answer.
 
 After the release, main took the change into ``rtl/``, ``tb/`` and
-``tests/`` (commits ca67ecc and 2dc4065). The patches, the change list,
-``eco/registers.txt``, the patched-copy targets, the change's sign-off
-configuration and its CI items left main and stay in ddd25b1, from which
-release 1.3 is rebuilt. The change stage script, the register rename script
+``tests/`` (commits ca67ecc and 2dc4065). The patched-copy targets, the
+change's sign-off configuration and its CI items left main and stay in
+ddd25b1, from which release 1.3 is rebuilt. The change list, the register
+names and the patches are kept in ``eco/release_1.3/``, outside the build
+and CI, and run at ddd25b1. The change stage script, the register rename script
 and the list format stay in ``eco/`` for the next metal-only change. The
 nine mutants apply to ``rtl/`` as ``make named-mutants``, and the scan-out
 isolation fault became ``make check-scan-isolation``, an own check of every
@@ -301,8 +302,8 @@ Register revision 2 is now ordinary RTL. ``rtl/``, ``tb/`` and ``tests/``
 hold what release 1.3 applied as patches to copies, and the testbench runs
 the revision 2 tests as its twelfth set of plusargs in every run. ``ID``
 stays ``0x52414202``, since a speed grade changes no register. Release 1.3's
-patches, change list, patched-copy targets, its own sign-off configuration
-and CI items left main. The change stage script, its list format, the spare
+patched-copy targets, its own sign-off configuration and CI items left
+main, and its change list and patches are kept in ``eco/release_1.3/``. The change stage script, its list format, the spare
 listing and the base-layer compare stay for the next metal-only change
 (``eco/README.rst``). The nine named mutants of release 1.3 now apply to
 ``rtl/`` (``make named-mutants``, 14 runs, each caught by its named test),
