@@ -29,7 +29,7 @@ LOAD := flow/load.tcl $(KIT) $(SDC) $(PNR_HOOKS)
 GEOMETRY := flow/settings/floorplan.tcl flow/geometry.tcl
 DOMAINS := flow/domains.tcl
 
-.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census spare-picture model bench bench-period check-ordering check-ordering-fault signoff-early FORCE
+.PHONY: all synth floorplan scan pdn place stitch cts groute droute eco final gds final-picture final-cells-picture bumps check-domains check-route picture scan-sim check-floorplan check-window-flags window-slack hold-census spare-picture model bench bench-period check-ordering check-ordering-fault check-handshake-skew check-handshake-skew-fault signoff-early FORCE
 all: final gds final-picture final-cells-picture bumps
 
 # Stage keys
@@ -256,6 +256,42 @@ check-ordering-fault:
 	    rtl/rab_bank_array.sv $(ORDERING_FAULT)/rtl/rab_bank_array.sv
 	ORDERING_SIM="$(call ordering_sim,$(addprefix $(ORDERING_FAULT)/,$(RTL_FILES) $(MACRO_MODELS)))" \
 	    tests/ordering/run_ordering.sh fault $(ORDERING_FAULT)/run $(ORDERING_TESTS)
+
+# Power handshake with its four crossings skewed against each other, on the handshake modules of the RTL
+HANDSHAKE_SKEW := build/handshake_skew
+handshake_skew_sim = $(SIM) $(addprefix $(1)/,rab_sync.sv rab_reset_sync.sv rab_pm_if.sv rab_power_ctrl.sv) \
+    tests/handshake_skew/handshake_skew_tb.sv --top handshake_skew_tb --seed $(SIM_SEED)
+
+check-handshake-skew:
+	@mkdir -p $(HANDSHAKE_SKEW)/rtl
+	$(call handshake_skew_sim,rtl) > $(HANDSHAKE_SKEW)/rtl/sim.log 2>&1 \
+	    || { grep -m 20 -e "^ERROR" -e "FAIL" $(HANDSHAKE_SKEW)/rtl/sim.log; tail -3 $(HANDSHAKE_SKEW)/rtl/sim.log; exit 1; }
+	@grep -e "^case [12][a-f]*:" -e "^handshake skew:" $(HANDSHAKE_SKEW)/rtl/sim.log || true
+	@tail -n 1 $(HANDSHAKE_SKEW)/rtl/sim.log | grep -qx "HANDSHAKE SKEW PASS" \
+	    || { echo "check-handshake-skew: $(HANDSHAKE_SKEW)/rtl/sim.log does not end in HANDSHAKE SKEW PASS"; exit 1; }
+	@echo "HANDSHAKE SKEW PASS"
+
+# The same bench on RTL whose clk_pm request synchronizer is cleared by rst_pm_n alone again; it must fail there,
+# in case 1 at each of the three skews
+HANDSHAKE_SKEW_FAULT := $(HANDSHAKE_SKEW)/request_sync_pm_reset
+check-handshake-skew-fault:
+	rm -rf $(HANDSHAKE_SKEW_FAULT)
+	mkdir -p $(HANDSHAKE_SKEW_FAULT)
+	cp -r rtl $(HANDSHAKE_SKEW_FAULT)/rtl
+	sed '/rab_sync u_request_sync (/,/);/s/\.rst_n(rst_both_sync_n)/.rst_n(rst_sync_n)/' rtl/rab_pm_if.sv \
+	    > $(HANDSHAKE_SKEW_FAULT)/rtl/rab_pm_if.sv
+	@test "$$(diff rtl/rab_pm_if.sv $(HANDSHAKE_SKEW_FAULT)/rtl/rab_pm_if.sv | grep -c '^>')" -eq 1 \
+	    || { echo "check-handshake-skew-fault: the request synchronizer's reset was not found in rtl/rab_pm_if.sv"; exit 1; }
+	! $(call handshake_skew_sim,$(HANDSHAKE_SKEW_FAULT)/rtl) > $(HANDSHAKE_SKEW_FAULT)/sim.log 2>&1 \
+	    || { echo "check-handshake-skew-fault: the bench passed on the fault, log in $(HANDSHAKE_SKEW_FAULT)/sim.log"; exit 1; }
+	@grep -e "^case [12][a-f]*: " -e "^HANDSHAKE SKEW" $(HANDSHAKE_SKEW_FAULT)/sim.log || true
+	@grep -q "^HANDSHAKE SKEW FAIL: .* 0 did not run" $(HANDSHAKE_SKEW_FAULT)/sim.log \
+	    || { echo "check-handshake-skew-fault: no verdict after every case, log in $(HANDSHAKE_SKEW_FAULT)/sim.log"; exit 1; }
+	@for skew in 800 1200 4000; do \
+	    grep -q "^case 1 ready+$$skew phase .*: FAIL" $(HANDSHAKE_SKEW_FAULT)/sim.log \
+	        || { echo "check-handshake-skew-fault: case 1 passed at every phase with the ready crossing $$skew ps late"; exit 1; }; \
+	done
+	@echo "HANDSHAKE SKEW FAULT PASS: the bench fails on the request synchronizer cleared by rst_pm_n alone"
 
 FORCE:
 

@@ -5,9 +5,10 @@ CI_OUT := build/signoff
 CI_CORES ?= 8
 
 .PHONY: ci ci-bench ci-bench-666 ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv \
-    ci-scan-isolation
+    ci-scan-isolation ci-handshake-skew ci-handshake-skew-fault
 
-ci: ci-bench ci-bench-666 ci-ordering ci-mutants ci-named-mutants ci-flow ci-early ci-floorplan ci-route ci-equiv ci-scan-isolation
+ci: ci-bench ci-bench-666 ci-ordering ci-handshake-skew ci-handshake-skew-fault ci-mutants ci-named-mutants ci-flow ci-early \
+    ci-floorplan ci-route ci-equiv ci-scan-isolation
 
 # Sources, testbench and coverage against the locked limits
 ci-bench:
@@ -19,6 +20,12 @@ ci-bench-666:
 
 # Drain reads after the bank writes they rely on, on the RTL, and the check seen failing on late writes
 ci-ordering: check-ordering check-ordering-fault
+
+# Power handshake with its crossings skewed, each reset alone and both, on the RTL
+ci-handshake-skew: check-handshake-skew
+
+# The same bench seen failing on a request synchronizer that rst_pm_n alone clears
+ci-handshake-skew-fault: check-handshake-skew-fault
 
 ci-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_CORES) --out $(CI_OUT)/ci-mutants
