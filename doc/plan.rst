@@ -649,6 +649,18 @@ is seen on ``clk_pm``. That flag crosses through a synchronizer that
 flight when the core was reset during power-up waits for the next
 power-up to finish.
 
+Each pair of levels that crosses together is safe against any skew between
+its two crossings. A reset of ``clk_pm`` alone clears the ready flag but not
+the request synchronizer, so the request level that ``clk_core`` sees does
+not move, whichever crossing arrives first. After a release the request
+level settles one ``clk_pm`` cycle (10 ns) ahead of the ready flag, and the
+5 ns bound on each crossing keeps that order. Going the other way, the
+``pm_sleep_ack`` register sets on the acknowledge state before it clears
+on the on flag. The acknowledge state falls in the same cycle in which the
+on flag rises, and only in a wake that reached the on state, so a late
+arrival of either flag can delay ``pm_sleep_ack`` but never move it the
+wrong way.
+
 Clocking
 --------
 
