@@ -469,9 +469,8 @@ since a speed grade changes no register.
 ``RESTORED`` tells software that the switched rail has been cycled, so every
 context must be started again. It is set in the cycle in which the power
 state goes from 3 (coming up) to 0 (on), and so also at the first power-up
-after ``rst_core_n``, which clears it. A read of ``POWER`` takes its value in
-the cycle in which the configuration unit decodes the packet, and clears the
-bit in that same cycle. The response may leave any number of cycles later,
+after ``rst_core_n``, which clears it. A read of ``POWER`` clears the bit in
+the cycle in which it takes its value, the decode cycle. The response may leave any number of cycles later,
 behind the response queue, the drain port's round robin and
 ``drain_tready``, and nothing happens to the bit when it does. With ingress
 and the configuration unit idle, a packet whose beat is transferred at
