@@ -69,12 +69,14 @@ Thread counts and cores are pinned, so a rerun gives the same layout.
 | `make bench-period` | every testbench run of `design.json` at 0.714, 0.666, 0.625 and 0.800 ns (`BENCH_PERIODS`) |
 | `make census`, `make census-power` | setup slack by path class, and workload power, of a placed or routed stage (record R34b) |
 | `make named-mutants` | nine mutants of the RTL (`tests/mutants`), each of which its named tests must fail |
+| `make check-handshake-skew` | the power handshake's modules with each crossing delayed against its pair, each reset alone and both (`tests/handshake_skew`); `check-handshake-skew-fault` must see it fail on the request synchronizer cleared by `rst_pm_n` alone |
 | `make equiv` | the final netlist proved equal to the RTL |
 | `make model` | the protocol models (Debian package `rumur`) |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the sources, testbench, coverage and mutants, the whole testbench
-at 0.666 ns, the ordering check, the named mutants, the flow through routing with early sign-off of the
+at 0.666 ns, the ordering check, the handshake bench with skewed crossings
+and its fault, the named mutants, the flow through routing with early sign-off of the
 placement, the floorplan check, the route gate, the equivalence proof and
 the scan isolation check. On a clean clone of db616d9 with an empty
 `HOME`, `.ci/run` passed in 28 minutes (1,676 s) on eight cores with
