@@ -135,6 +135,8 @@ The locked limits are the same file at every commit below.
 - Of the three mutants of R25's draw that release 1.2's testbench misses, `head_positions` now catches the mask select. The end update one is argued equivalent but not proved, and the scan-out isolation term is equivalent at RTL and caught by `check-scan-isolation`.
 - The testbench derives the handshake lag and the refill after `rst_pm_n` from both clock periods and the RTL's flop counts (R34a), figures that the interface specification does not give. The derived bounds were never seen failing on the old fixed ones, since no test moves the request in that gap, and the lag does not bound a restore's acknowledge held by a `clk_pm` reset. `same_cycle`'s hit of the restore cycle is inferred from its neighbouring points.
 - The `latency` test fails with seeds 2 to 5 at every period, on the old bench as on the new ("back-to-back segment ... took 17 cycles to its first byte, allowed 16"). The sign-off command runs seed 1 (R34a). In each of the seven failures the first segment is one beat of one context and the second, a cycle later, two beats of another. The drain serves the second context first, as its round-robin turn allows and the bench's own round-robin check accepts, so the first segment's beat leaves 3 cycles after its 14, where the bench allows it 2. The bench's allowance for the first segment does not count two beats of another context ahead of it. The 14-cycle figure of the interface specification holds for an idle drain only, and the specification gives no back-to-back figure.
+- The handshake bench with skewed crossings (`tests/handshake_skew`) is a module-level, zero-delay simulation with no model of metastability, at one pair of clock periods, with skews up to 4 ns rather than the 5 ns bound. Three scratch mutants of the acknowledge side pass it (the on-flag synchronizer cleared by the reset of both, `ack_state` cleared by `rst_core_n` alone, `ack_state` cleared at the start of power-up), because a second guard or the 16-cycle power-up hides each at 0.714 and 10 ns.
+- The order of the request level and the ready flag after a release of `rst_pm_n`, and of a request moved during that reset, rests on the 5 ns bound of each crossing against the 10 ns `clk_pm` period (Granadilla-RAB design plan, section Resets).
 - The power handshake needs a `clk_core` period of about 0.53 ns or more. At 0.5 ns a sleep request that falls before step 2 completes leaves the acknowledge state high for 9.5 ns, less than a `clk_pm` period, and `pm_sleep_ack` can miss it (R34a, a probe outside the grade's periods).
 - The 1.5 GHz grade is not closed: at 0.666 ns the flow reaches global route 12.6 ps short with 24.4% SLVT cells (R34b), and the plan's changes (design review rows 46 to 51) are not yet made. The `VSS` drop at 0.666 ns, 2.34%, is scaled from R31 and not analysed.
 - Main's layout at 0.714 ns (R34c) has 2,814 endpoints under a timing exception against release 1.2's recorded 2,808, so the sign-off command's record compare fails. The six endpoints were not traced.
