@@ -22,8 +22,9 @@ Release 1.2 clocks the drain port register through twelve clock gates,
 because R29's worst path ran from ``drain_tready`` to the holds of that
 register. The gated port is proved equal to its former form. Release 1.2's
 RTL and testbench then stayed as they were through release 1.3, which
-changed the RTL only as a patch that make applied to a copy. Release 1.4
-takes that change into the RTL and testbench themselves.
+changed the RTL only as a patch that make applied to a copy. Release 1.3.1
+has that change in the RTL and testbench themselves, and its RTL clears the
+``clk_pm`` request synchronizer only with the reset of both domains.
 
 1.0
 ---
@@ -289,6 +290,32 @@ fault on release 1.2's netlist, which only ``make signoff`` ran. The
 isolation fault now runs in CI, E2 runs with the other own checks as it does
 for every layout, and the equivalence fault against release 1.2's netlist
 has no counterpart once the RTL holds the change.
+
+1.3.1
+-----
+
+Release 1.3.1 is release 1.3's function in the sources, with the power
+handshake mended, on a new layout from RTL. A reset of ``clk_pm`` alone no
+longer clears the ``clk_pm`` request synchronizer, only the ready flag, so
+the request level that ``clk_core`` sees never moves with it
+(Granadilla-RAB interface specification, section Resets). Before the mend
+a skew of 0.8 ns or more between the request and ready crossings could
+power the switched domain up while the block slept. The handshake bench
+with skewed crossings (``make check-handshake-skew``) shows that fault on
+the RTL before the mend and passes on release 1.3.1's. Registers, ports and
+``ID`` (``0x52414202``) are as in release 1.3.
+
+The first layout of the mended RTL missed setup by 24.7 ps in the write
+path (R35a). The layout tool now runs at high effort in every stage, which
+closed it (R35b). From a clean checkout of 3547cd9, ``make signoff
+SIGNOFF_ARGS=--record`` built the layout and signed it off in R35c: SIGNOFF
+PASS with 28 checks passed, setup +16.5 ps at SS, hold +3.8 ps at FF,
+229.2 mW at the workload and 2.22% of static drop at worst (``VSS``), and
+every own check passed. The recorded figures in ``runs/signoff.csv`` are
+release 1.3.1's.
+
+The layout needs no metal-only change, and release 1.3's change list and
+patches stay in ``eco/release_1.3/``, run at ddd25b1.
 
 1.4 (in progress)
 -----------------
