@@ -120,7 +120,7 @@ The locked limits are the same file at every commit below.
 | 1.1 | 7ebd3c2, figures in 06a481f | R29 | 0.714 ns | 7ebd3c2, `make signoff` | locked limits |
 | 1.2 | 3f86e80 | R31, R33 | 0.714 ns | ddd25b1, `make signoff` (1.2 first) | locked limits |
 | 1.3 | ddd25b1 | R33 | 0.714 ns | ddd25b1, the same run (change on 1.2's database) | locked limits, frozen table, own goals (`signoff/granadilla_rab_eco.toml` at ddd25b1) |
-| 1.3.1 | 3547cd9, figures in FIGCOMMIT | R35c | 0.714 ns | 3547cd9, `make signoff` | locked limits |
+| 1.3.1 | 3547cd9, figures in 4539068 | R35c | 0.714 ns | 3547cd9, `make signoff` | locked limits |
 | 1.4, in progress | main | not yet | 0.666 ns aimed | main, `make ci` | locked limits (0.714 ns) until its second part |
 
 ## Open items
