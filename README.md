@@ -91,6 +91,10 @@ release 1.4. The testbench holds at any period (record R34a).
 
 A metal-only change on a released layout is made with the change stage in
 `eco/`, whose list format is given in [eco/README.rst](eco/README.rst).
+Release 1.3's change list, register names and patches are kept in
+`eco/release_1.3/`, outside the build and CI. Release 1.3.1's layout does
+not need them, and they run at commit ddd25b1 (`make eco-build` and `make
+eco-own-checks` there).
 
 The project needs the sign-off command `signoff`, the team's synthesis,
 layout, simulation and equivalence tools (see
