@@ -80,8 +80,9 @@ and its fault, the named mutants, the flow through routing with early sign-off o
 placement, the floorplan check, the route gate, the equivalence proof and
 the scan isolation check. On a clean clone of 3547cd9 with an empty
 `HOME`, `.ci/run` passed in 47 minutes (2,818 s) on five cores with
-`CI_CORES=4`, while R35c ran on the same machine. High effort in the layout
-tool makes the flow's part longer than before (1,665 s on 7f8b2b0).
+`CI_CORES=4`, while R35c ran on the same machine, and a clean clone of
+d28f9e3 passed in 43 minutes (2,565 s) on eight cores. High effort in the
+layout tool makes the flow's part longer than before (1,665 s on 7f8b2b0).
 
 The `clk_core` period is the make variable `CORE_PERIOD_PS`, whose default
 is the limits' period (714 ps today). The constraints read it and every
